@@ -202,6 +202,19 @@ architecture is reviewed the same way and added here.
        tap k.
      - ``test=canceller``, bit-exact against the model and moving towards a
        known feedback path.
+   * - 17
+     - serious
+     - Found after RTL freeze by run route1-signoff. In capture mode the
+       tester may move ``smp_err_valid`` 0 ns after the scan clock edge at the
+       pin, and ``u_sample_in.got[2]`` sees that edge 2.8 ns later: hold
+       missed by 1.859 ns at the slow corner. Delay cells that meet it leave
+       the sample inputs short of their 3.2 ns functional budget (a trial
+       round broke that budget by 2.78 ns).
+     - The sample inputs are held at 0 while ``test_mode`` is high, so no
+       capture samples them. The bus inputs and ``hresetn`` have room for
+       delay cells and keep their scan timing.
+     - Sign-off's hold in capture mode and setup in func mode on the route
+       after the change.
 
 The review also worked through these items and found them sound. The frame
 budget was 252 of 260 cycles and the latency about 144 of 160 cycles, and the

@@ -162,7 +162,9 @@ after the rising edge of ``clk_scan5`` at its pin and must then hold until
 its next rising edge. In shift mode that is 15 to 31 ns into the cycle, and
 in capture mode 0 to 16 ns. The outputs are strobed from 16 ns before the
 next rising edge of ``clk_scan0``, that is from 24 ns into the cycle, until
-that edge. The capture rule and the order of the tester cycles are given in
+that edge. While ``test_mode`` is high the block ignores the sample inputs
+(``smp_*_data`` and ``smp_*_valid``) and reads them as 0, so the tester may
+drive them with any value. The capture rule and the order of the tester cycles are given in
 the specification (section Capture rule).
 
 The 16 chains hold 419 or 420 flops, so one load or unload takes 420 cycles

@@ -46,7 +46,7 @@ registers.
      - ``clk_core``
      - input 3.2 ns
      - Samples, Q1.15 two's complement. A word is taken in the cycle in
-       which its valid is high.
+       which its valid is high. Read as 0 while ``test_mode`` is high.
    * - ``smp_ref0_valid``, ``smp_ref1_valid``, ``smp_err_valid``,
        ``smp_fwd_valid``, ``smp_mic_valid``
      - in
@@ -54,7 +54,8 @@ registers.
      - ``clk_core``
      - input 3.2 ns
      - Strobes. Every cycle with a valid high counts as one strobe, so a
-       valid held high for two cycles is a doubled strobe.
+       valid held high for two cycles is a doubled strobe. Read as 0 while
+       ``test_mode`` is high.
    * - ``smp_spk_data``
      - out
      - 16

@@ -1182,6 +1182,20 @@ hold delay cells, and each functional and BIST address and control net of
 both ports is XORed into one bit of it. Scan therefore observes the logic
 that drives all macro input pins, and BIST covers the array behind them.
 
+In test mode the ten sample inputs (``smp_*_data`` and ``smp_*_valid``) are
+held at 0 ahead of the sample registers. The tester may move an input 0 ns
+after the scan clock edge at its pin, and the registers behind it see that
+edge about 3 ns later, so a capture could take the new value. Delay cells
+cannot close that race, since the sample inputs' functional budget of 3.2 ns
+against the core clock's mean arrival leaves about 3.4 ns from the pin to the
+register at the slow corner, and the capture-mode hold check asks for more
+than the clock's 3 ns insertion at the same corner. In run route1-signoff
+capture-mode hold missed by 1.859 ns at these inputs. The bus inputs have 9 ns
+of their 20 ns period outside the block and take their hold delay cells, as
+does ``hresetn``, which reaches the bus-side reset pins directly in test mode.
+With ``test_mode`` held high the sample inputs and their port buffers are not
+observed by scan.
+
 Capture rule
 ~~~~~~~~~~~~
 
@@ -1445,12 +1459,29 @@ times its power.
 RTL freeze
 ----------
 
-The RTL is frozen. Its files under ``rtl/`` are those of commit 24bdcb4, and
-the first full pass to a routed layout and a GDS, with the sign-off run on it
-(run route1-signoff), asked for no change to them. Its findings were fixed in
-synthesis settings, the sign-off configuration and the flow. From here on an
-RTL change needs a reason from a report, a review finding or a failing test,
-and it is recorded with that reason in the run table.
+The RTL was frozen at commit 24bdcb4, after the first full pass to a routed
+layout and a GDS, with the sign-off run on it (run route1-signoff). Its
+findings were fixed in synthesis settings, the sign-off configuration and the
+flow, except one. From here on an RTL change needs a reason from a report, a
+review finding or a failing test, and it is recorded with that reason in the
+run table.
+
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Change
+     - Reason
+     - Covered by
+   * - The sample inputs are held at 0 while ``test_mode`` is high (section
+       Scan).
+     - Run route1-signoff: capture-mode hold at the sample inputs missed by
+       1.859 ns at the slow corner, and no delay meets both that check and
+       the functional input budget.
+     - Sign-off's timing in capture and func mode on the next route; the
+       benches, which run with ``test_mode`` low, are unchanged.
 
 The outline is fixed with the RTL. The synthesis of the frozen RTL gives
 848,092 um2 of standard cells with scan flops, which with the 845,231 um2 of

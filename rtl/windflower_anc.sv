@@ -128,6 +128,33 @@ module windflower_anc #(
   // scan outputs are stitched by the flow
   assign test_so = '0;
 
+  // sample inputs in the scan modes
+  // The tester may move the sample inputs at the scan clock edge at its pin, and the registers behind them
+  // see that edge about 3 ns later, while their functional budget leaves no room for 3 ns of delay. With
+  // test_mode high the inputs are held at 0 ahead of the sample registers, so a capture never samples a
+  // moving input. test_mode is 0 in the functional and BIST modes.
+  logic [15:0] ref0_data_in;
+  logic        ref0_valid_in;
+  logic [15:0] ref1_data_in;
+  logic        ref1_valid_in;
+  logic [15:0] err_data_in;
+  logic        err_valid_in;
+  logic [15:0] fwd_data_in;
+  logic        fwd_valid_in;
+  logic [15:0] mic_data_in;
+  logic        mic_valid_in;
+
+  assign ref0_data_in = smp_ref0_data & {16{~test_mode}};
+  assign ref0_valid_in = smp_ref0_valid & ~test_mode;
+  assign ref1_data_in = smp_ref1_data & {16{~test_mode}};
+  assign ref1_valid_in = smp_ref1_valid & ~test_mode;
+  assign err_data_in = smp_err_data & {16{~test_mode}};
+  assign err_valid_in = smp_err_valid & ~test_mode;
+  assign fwd_data_in = smp_fwd_data & {16{~test_mode}};
+  assign fwd_valid_in = smp_fwd_valid & ~test_mode;
+  assign mic_data_in = smp_mic_data & {16{~test_mode}};
+  assign mic_valid_in = smp_mic_valid & ~test_mode;
+
   // sample input and noise
   logic        frame_start;
   logic        frame_mic;
@@ -144,16 +171,16 @@ module windflower_anc #(
   wf_sample_in u_sample_in (
     .clk            (clk_bist),
     .rst_n          (bist_rst_n),
-    .smp_ref0_data  (smp_ref0_data),
-    .smp_ref0_valid (smp_ref0_valid),
-    .smp_ref1_data  (smp_ref1_data),
-    .smp_ref1_valid (smp_ref1_valid),
-    .smp_err_data   (smp_err_data),
-    .smp_err_valid  (smp_err_valid),
-    .smp_fwd_data   (smp_fwd_data),
-    .smp_fwd_valid  (smp_fwd_valid),
-    .smp_mic_data   (smp_mic_data),
-    .smp_mic_valid  (smp_mic_valid),
+    .smp_ref0_data  (ref0_data_in),
+    .smp_ref0_valid (ref0_valid_in),
+    .smp_ref1_data  (ref1_data_in),
+    .smp_ref1_valid (ref1_valid_in),
+    .smp_err_data   (err_data_in),
+    .smp_err_valid  (err_valid_in),
+    .smp_fwd_data   (fwd_data_in),
+    .smp_fwd_valid  (fwd_valid_in),
+    .smp_mic_data   (mic_data_in),
+    .smp_mic_valid  (mic_valid_in),
     .busy           (seq_busy),
     .frame_start    (frame_start),
     .frame_mic      (frame_mic),
