@@ -240,9 +240,10 @@ proc pair_adder_cells {flops} {
     return $kept
 }
 
-# Each pair keeps the placer's own arrangement, moved and squeezed to 40% density, so the carry chain stays
-# in order and the repair buffers still have room.
-set pair_density 0.4
+# Each pair keeps the placer's own arrangement, moved and squeezed to 30% density, so the carry chain stays
+# in order and the repair buffers still have room. At 40% the global route after the repairs on it
+# overflowed by 31 on Metal2 to Metal4 over lane-sum pair 0, where both lanes' accumulator words meet.
+set pair_density 0.3
 set sum_moved 0
 dict for {pair flops} $pair_flops {
     set lower [expr {2 * $pair}]

@@ -89,6 +89,8 @@ set place_density 0.60
 set port_buffer sg13g2_buf_2
 set place_bin_um 20.0
 set hold_modes {func bist}
+set reset_delay_cell sg13g2_dlygate4sd3_1
+set reset_delay_cells 6
 
 # Clock tree
 set clock_layers Metal4-Metal5
