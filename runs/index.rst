@@ -126,3 +126,21 @@ has run.
      - DRC 0, LVS pass
      - 1,062,119 (sign-off)
      - :doc:`route-1`
+   * - grt-2a to grt-2e (17:10 to 19:00), repair on the final global routes
+     - global route
+     - -0.192 (grt-2e)
+     - -0.664
+     - 0.000 (fast)
+     - 0 (grt-2e)
+     - not run
+     - not recorded
+     - :doc:`grt-2`
+   * - grt-2f and grt-2g (17:50 to 19:45), synthesis without the generic ABC pass in the lanes, lane sum and sequencer, or in their adds only
+     - global route, stopped
+     - -1.837 (grt-2f, repair on the second session's route), -0.663 (grt-2g)
+     - -7.249 (grt-2g)
+     - not recorded
+     - 13 to 18 (grt-2f), 0 (grt-2g)
+     - not run
+     - not recorded
+     - :doc:`grt-2`

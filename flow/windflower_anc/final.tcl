@@ -15,6 +15,20 @@ foreach inst [[flow_block] getInsts] {
     }
 }
 
+# Held cells
+# global_connect passes over cells held against repair (the hresetn delay cells), so their supply pins
+# were on no net; sign-off's grid check found 12 such pins on the first route with them. The hold is only
+# for the repair, so it is lifted here and the supplies are connected. Their pins lie on the row rails.
+set held 0
+foreach inst [[flow_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+        incr held
+    }
+}
+global_connect
+puts "final: $held held cells released and connected to the supplies"
+
 # Hand-off views, written before extraction, which drops the router's patches
 flow_write_stage final
 write_def $build_dir/final.def
