@@ -213,8 +213,8 @@ architecture is reviewed the same way and added here.
      - The sample inputs are held at 0 while ``test_mode`` is high, so no
        capture samples them. The bus inputs and ``hresetn`` have room for
        delay cells and keep their scan timing.
-     - Sign-off's hold in capture mode and setup in func mode on the route
-       after the change.
+     - Sign-off on run route-2: capture-mode hold and removal have no miss at
+       the sample inputs or ``hresetn``.
 
 The review also worked through these items and found them sound. The frame
 budget was 252 of 260 cycles and the latency about 144 of 160 cycles, and the

@@ -1480,8 +1480,10 @@ Changes after the freeze:
      - Run route1-signoff: capture-mode hold at the sample inputs missed by
        1.859 ns at the slow corner, and no delay meets both that check and
        the functional input budget.
-     - Sign-off's timing in capture and func mode on the next route; the
-       benches, which run with ``test_mode`` low, are unchanged.
+     - Sign-off on run route-2: no capture-mode hold or removal miss at the
+       sample inputs or ``hresetn`` (what is left is 0.14 ns at ``test_si`` and
+       0.03 ns at ``rst_core_n``). The benches, which run with ``test_mode``
+       low, pass unchanged.
 
 The outline is fixed with the RTL. The synthesis of the frozen RTL gives
 848,092 um2 of standard cells with scan flops, which with the 845,231 um2 of

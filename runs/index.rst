@@ -144,3 +144,21 @@ has run.
      - not run
      - not recorded
      - :doc:`grt-2`
+   * - route-2 (18:20 to 22:30), release run on 300425a
+     - sign-off
+     - -0.008 (sign-off, extracted)
+     - -0.008
+     - -0.141 (capture, fast)
+     - 0
+     - DRC 0, LVS pass
+     - 1,057,890 (sign-off)
+     - :doc:`route-2`
+   * - route-2-eco, functional ECO round on route-2
+     - sign-off, stopped in DRC
+     - met
+     - 0
+     - -0.119 (capture, fast)
+     - 0
+     - 19 open clock nets (routing, LVS)
+     - not recorded
+     - :doc:`route-2`
