@@ -6,6 +6,10 @@ set mode $::env(ECO_MODE)
 flow_load_stage $::env(ECO_FROM)
 set ::clock_tree_built 1
 flow_read_sdc $mode
+# The nets that a round creates have no parasitics until the next round's extraction: in the first rounds
+# of route-3 a new sg13g2_buf_1 drove four lanes' me_sel_q inputs (426 fF at sign-off, against 300). Placement
+# estimates under the extraction, so that new nets would be estimated, stopped the repair (EST-0104,
+# inconsistent parasitics state). A second functional round therefore repairs on the first round's wires.
 foreach corner [dict keys $corner_libs] {
     read_spef -corner $corner $build_dir/eco_route_$corner.spef
 }
@@ -14,9 +18,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 proc report_eco_timing {label} {
     global build_dir mode
     set report [open $build_dir/eco_timing.txt a]
-    puts $report [format "%-8s %-8s setup_slow_wns %7.3f tns %9.3f  hold_fast_wns %7.3f hold_slow_wns %7.3f" \
+    puts $report [format "%-8s %-8s setup_slow_wns %7.3f tns %9.3f  hold_fast_wns %7.3f hold_slow_wns %7.3f  slew %d cap %d" \
         $mode $label [sta::worst_negative_slack -corner slow -max] [sta::total_negative_slack -corner slow -max] \
-        [sta::worst_negative_slack -corner fast -min] [sta::worst_negative_slack -corner slow -min]]
+        [sta::worst_negative_slack -corner fast -min] [sta::worst_negative_slack -corner slow -min] \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
     close $report
 }
 report_eco_timing before
@@ -41,11 +46,16 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+# The first round mends the clock tree's far sinks and full nets (eco_clock.tcl) ahead of its repair.
+if {$::env(ECO_FIRST)} {
+    source [file join [file dirname [info script]] eco_clock.tcl]
+    puts "eco: [eco_clock_far_sinks $block] far clock pins moved, [eco_clock_split_full_nets $block] full clock nets split"
+}
 # Slew, capacitance and fanout first, then setup by sizing and swaps only, because buffering for timing
 # needs global routes, which a routed database does not keep. The hold cells of every mode keep their size:
 # upsized for functional setup, the input delay cells had left capture-mode hold at -1.86 ns.
 if {$mode in {func bist}} {
-    repair_design -match_cell_footprint
+    repair_design -slew_margin 10 -cap_margin 10
     set hold_cells [get_cells -quiet hold*]
     if {[llength $hold_cells]} {
         set_dont_touch $hold_cells
@@ -56,7 +66,8 @@ if {$mode in {func bist}} {
     }
 }
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
-flow_fold_at_pins
+source [file join [file dirname [info script]] eco_fold.tcl]
+eco_fold_at_pins
 
 # Resized cells may move too, or an upsized cell overlaps its locked neighbours.
 foreach inst $unchanged {
@@ -102,8 +113,44 @@ dict for {name net} $touched {
     incr rerouted
 }
 puts "eco: $rerouted nets to route again"
+
+# Nets with the clock trunk's non-default rule are routed again whole. Kept, their wires came out of the
+# router cut (route-2: 19 trunk, macro clock and scan clock route nets open, with Metal4 and Metal5 stubs
+# under the minimum area), whether or not the round had touched them; routed again, all 145 were whole.
+set ndr_nets 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && ![dict exists $touched [$net getName]]} {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr ndr_nets
+    }
+}
+puts "eco: $ndr_nets nets with the clock trunk's rule to route again"
 global_route -end_incremental
-detailed_route -output_drc $build_dir/eco_${mode}_drc.rpt -verbose 1
+set drc_file $build_dir/eco_${mode}_drc.rpt
+detailed_route -output_drc $drc_file -verbose 1
+
+# Antennas on the new wires, as in the routing stage: rerouted long nets broke the rule (route-2: 5 nets).
+set antenna_rounds 0
+while {[check_antennas] > 0 && $antenna_rounds < 3} {
+    incr antenna_rounds
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+    check_placement -verbose
+    global_connect
+    detailed_route -output_drc $drc_file -verbose 1
+}
+set antenna_nets [check_antennas]
+set markers 0
+if {[file exists $drc_file]} {
+    set handle [open $drc_file]
+    set markers [llength [regexp -all -inline -line {^\s*violation type} [read $handle]]]
+    close $handle
+}
+puts "eco: $markers routing markers, $antenna_rounds antenna rounds, $antenna_nets antenna nets left"
+if {$markers > 0 || $antenna_nets > 0} {
+    flow_fail "the $mode round leaves $markers routing markers and $antenna_nets antenna nets"
+}
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
