@@ -2,7 +2,8 @@
 #
 # openroad -exit scripts/clock_report.tcl, with CLOCK_ODB and CLOCK_REPORT set. The first session
 # starts one session for each corner and mode, because a session that holds several corners mixes
-# their clock latencies.
+# their clock latencies. CLOCK_SPEF, when set, gives the parasitics: the flow's final extraction, at
+# nominal capacitance, is read at every corner. Without it the wires are placement estimates.
 
 set script [file normalize [info script]]
 set root [file dirname [file dirname $script]]
@@ -54,7 +55,8 @@ if {![info exists ::env(CLOCK_CORNER)]} {
             }
         }
     }
-    set header [format "%-5s %-7s %-9s %6s %9s %7s %6s %9s  %s" corner mode clock sinks insert_ns skew_ns pins slew_ns result]
+    set header [format "%-5s %-7s %-9s %6s %9s %7s %9s %6s %9s  %s" corner mode clock sinks insert_ns skew_ns reg_skew pins \
+        slew_ns result]
     set text [join [linsert $lines 0 $header] \n]
     set file [open $report_file w]
     puts $file $text
@@ -108,17 +110,21 @@ proc set_max_transition {args} {
     }
     uplevel 1 [list sdc_set_max_transition {*}$args]
 }
+if {[info exists ::env(CLOCK_SPEF)]} {
+    read_spef $::env(CLOCK_SPEF)
+}
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 source [env_or CLOCK_SDC_DIR $root/constraints]/$mode.sdc
 set_propagated_clock [all_clocks]
-if {[info exists ::env(CLOCK_SPEF)]} {
-    read_spef $::env(CLOCK_SPEF)
-} else {
+if {![info exists ::env(CLOCK_SPEF)]} {
     estimate_parasitics -placement
 }
 # Insertion and skew are nominal figures of the corner, so the OCV derates are taken out again.
 unset_timing_derate
+# The timing graph is built before pins are asked for their arrivals: with parasitics read from a SPEF
+# and nothing else to build it, a capture-mode session asked a pin with no graph and stopped (signal 11).
+report_worst_slack -max > /dev/null
 
 set register_pattern {^sg13g2_(s?df|s?dl)}
 set tree_pattern {^sg13g2_(buf|inv|mux2|slgcp|lgcp|dlygate|clkbuf|clkinv)}
@@ -187,8 +193,16 @@ foreach clock [all_clocks] {
     set earliest 1e9
     set latest_pin {}
     set earliest_pin {}
+    # Skew over the register clock pins alone is reported beside it, since the SRAM clock pins are advanced
+    # by design (specification, clock tree); the judged skew counts every sink.
+    set register_latest -1e9
+    set register_earliest 1e9
     foreach sink $sinks {
         set latency [expr {[get_property $sink arrival_max_rise] - $edge}]
+        if {![dict exists $macro_masters [get_property [get_cells -of_objects $sink] ref_name]]} {
+            set register_latest [expr {max($register_latest, $latency)}]
+            set register_earliest [expr {min($register_earliest, $latency)}]
+        }
         if {$latency > $latest} {
             set latest $latency
             set latest_pin [get_full_name $sink]
@@ -228,8 +242,10 @@ foreach clock [all_clocks] {
         lappend misses [format "slew %.3f ns at %s, limit %.3f" $worst_slew $slew_pin $clock_slew_limit]
     }
     set label [expr {$mode eq "shift" ? "G[string range $name 8 end]" : $name}]
-    puts [format "clock %-5s %-7s %-9s %6d %9.3f %7.3f %6d %9.3f  %s" $corner $mode $label [llength $sinks] \
-        $latest [expr {$latest - $earliest}] [llength $tree] $worst_slew [expr {[llength $misses] ? "miss" : "ok"}]]
+    set register_skew [expr {$register_latest >= $register_earliest ? $register_latest - $register_earliest : 0.0}]
+    puts [format "clock %-5s %-7s %-9s %6d %9.3f %7.3f %9.3f %6d %9.3f  %s" $corner $mode $label [llength $sinks] \
+        $latest [expr {$latest - $earliest}] $register_skew [llength $tree] $worst_slew \
+        [expr {[llength $misses] ? "miss" : "ok"}]]
     foreach miss $misses {
         puts "miss $corner $mode $label: $miss"
     }
