@@ -1,0 +1,223 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+# Electrical sizing on the routed database, after the ECO rounds: from ECO_FROM to ECO_TO, on the
+# parasitics that eco_extract.tcl wrote from ECO_FROM for each corner.
+#
+# The rounds' repair_design buffers a net on its own Steiner estimate. Nets that detour around the macro
+# rows read far shorter there than routed, so it left them alone: after two functional rounds of route-3,
+# the extraction still held 17 slew and 2 capacitance misses at the slow corner, the worst lane 2's
+# reference-bank write word (2.72 ns against 2.51 ns), lane's rd_addr_q inputs behind antenna diodes, and
+# new sg13g2_buf_1 fanout buffers at up to 0.42 pF. Here the driver of each net with a slew or capacitance
+# miss is given the next drive strength of its own function, and the timer judges the same routed wires
+# again, up to four passes. Only resized cells move, and only their nets are routed again.
+flow_load_stage $::env(ECO_FROM)
+set ::clock_tree_built 1
+flow_read_sdc func
+foreach corner [dict keys $corner_libs] {
+    read_spef -corner $corner $build_dir/eco_route_$corner.spef
+}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [flow_block]
+set size_buffer sg13g2_buf_8
+
+# Pins over the slew or capacitance limit at the slow corner, by the timer's report
+proc size_violators {} {
+    global build_dir
+    set file $build_dir/eco_size_violators.rpt
+    report_check_types -max_slew -max_capacitance -violators -corner slow > $file
+    set handle [open $file]
+    set pins {}
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    close $handle
+    return [lsort -unique $pins]
+}
+
+# The database's instance for a timer's instance name, whose brackets the netlist escaped
+proc size_find_inst {block name} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    return $inst
+}
+
+# The next drive strength of the same function that repair may use, or nothing
+proc size_next_master {master} {
+    global dont_use_cells
+    if {![regexp {^(sg13g2_.+)_(\d+)$} [$master getName] -> family drive]} {
+        return ""
+    }
+    set db [ord::get_db]
+    set best ""
+    set best_drive 1000
+    foreach lib [$db getLibs] {
+        foreach candidate [$lib getMasters] {
+            set name [$candidate getName]
+            if {[regexp "^[string map {. \\.} $family]_(\\d+)\$" $name -> other] && $other > $drive && $other < $best_drive &&
+                $name ni $dont_use_cells} {
+                set best $candidate
+                set best_drive $other
+            }
+        }
+    }
+    return $best
+}
+
+remove_fillers
+set unchanged {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend unchanged $inst
+    }
+}
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+global_route -start_incremental
+set report [open $build_dir/eco_size.txt w]
+set unsized [dict create]
+for {set pass 1} {$pass <= 4} {incr pass} {
+    set violators [size_violators]
+    puts $report "pass $pass: [llength $violators] pins over slew or capacitance at the slow corner"
+    if {[llength $violators] == 0} {
+        break
+    }
+    set resized_now [dict create]
+    foreach name $violators {
+        set slash [string last / $name]
+        set inst [size_find_inst $block [string range $name 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+            flow_fail "no instance for the pin $name"
+        }
+        set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+            dict set unsized $name "no driver"
+            continue
+        }
+        set driver [[$net getFirstOutput] getInst]
+        if {[dict exists $resized_now [$driver getName]]} {
+            continue
+        }
+        set next [size_next_master [$driver getMaster]]
+        if {$next eq ""} {
+            dict set unsized $name "[[$driver getMaster] getName] has no larger drive"
+            continue
+        }
+        puts $report "  $name: [$driver getName] [[$driver getMaster] getName] to [$next getName]"
+        replace_cell [get_cells [string map {\\ {}} [$driver getName]]] [$next getName]
+        dict set resized_now [$driver getName] 1
+    }
+    if {[dict size $resized_now] == 0} {
+        break
+    }
+}
+# A driver with no larger drive gets a buffer at its output that drives the whole net: on route-3 two
+# sg13g2_nor2b_2 cells drove lane 2's reference-bank write word across the macro rows.
+set buffered 0
+set left [size_violators]
+foreach name $left {
+    set slash [string last / $name]
+    set inst [size_find_inst $block [string range $name 0 [expr {$slash - 1}]]]
+    set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+    set output [$net getFirstOutput]
+    if {$output eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set driver [$output getInst]
+    if {[size_next_master [$driver getMaster]] ne "" || [[$driver getMaster] isBlock]} {
+        continue
+    }
+    lassign [$output getAvgXY] ok x y
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $size_buffer] eco_size_buffer_$buffered]
+    set inner [odb::dbNet_create $block eco_size_buffer_${buffered}_net]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $output disconnect
+    $output connect $inner
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm X] connect $net
+    puts $report "  $name: $size_buffer [$buffer getName] after [$driver getName] [[$driver getMaster] getName]"
+    incr buffered
+}
+dict for {name reason} $unsized {
+    puts $report "  not resized: $name ($reason)"
+}
+# Stronger drivers are faster: functional hold is repaired again where they took it below the margin.
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1
+puts $report [format "functional hold WNS after sizing: %.3f ns at the fast corner, %.3f ns at the slow corner" \
+    [sta::worst_negative_slack -corner fast -min] [sta::worst_negative_slack -corner slow -min]]
+puts $report "$buffered buffers put in after the drivers with no larger drive"
+close $report
+
+# Resized cells may move; the rest stay.
+set touched [dict create]
+foreach inst $unchanged {
+    set name [$inst getName]
+    if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+detailed_placement
+foreach inst $unchanged {
+    $inst setPlacementStatus PLACED
+}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $now} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "eco_size: [dict size $touched] nets to route again"
+
+# As in the rounds (eco.tcl): the trunk-rule clock nets are routed again whole, then antennas.
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && ![dict exists $touched [$net getName]] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental
+set drc_file $build_dir/eco_size_drc.rpt
+detailed_route -output_drc $drc_file -verbose 1
+set antenna_rounds 0
+while {[check_antennas] > 0 && $antenna_rounds < 3} {
+    incr antenna_rounds
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+    check_placement -verbose
+    global_connect
+    detailed_route -output_drc $drc_file -verbose 1
+}
+set antenna_nets [check_antennas]
+set markers 0
+if {[file exists $drc_file]} {
+    set handle [open $drc_file]
+    set markers [llength [regexp -all -inline -line {^\s*violation type} [read $handle]]]
+    close $handle
+}
+puts "eco_size: $markers routing markers, $antenna_rounds antenna rounds, $antenna_nets antenna nets left"
+if {$markers > 0 || $antenna_nets > 0} {
+    flow_fail "sizing leaves $markers routing markers and $antenna_nets antenna nets"
+}
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+flow_write_stage [file rootname [file tail $::env(ECO_TO)]]
