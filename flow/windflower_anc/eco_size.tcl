@@ -1,7 +1,9 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-# Electrical sizing on the routed database, after the ECO rounds: from ECO_FROM to ECO_TO, on the
-# parasitics that eco_extract.tcl wrote from ECO_FROM for each corner.
+# Electrical sizing on the routed database, after the ECO rounds, in one mode (ECO_MODE): from ECO_FROM to
+# ECO_TO, on the parasitics that eco_extract.tcl wrote from ECO_FROM for each corner. The capture mode has its
+# own session, since the timer leaves nets that the functional mode holds constant unchecked: on route-3 a
+# scan-enable buffer (sg13g2_buf_1) drove 341 fF in capture mode only.
 #
 # The rounds' repair_design buffers a net on its own Steiner estimate. Nets that detour around the macro
 # rows read far shorter there than routed, so it left them alone: after two functional rounds of route-3,
@@ -12,18 +14,20 @@ source [file join [file dirname [info script]] setup.tcl]
 # again, up to four passes. Only resized cells move, and only their nets are routed again.
 flow_load_stage $::env(ECO_FROM)
 set ::clock_tree_built 1
-flow_read_sdc func
+set mode $::env(ECO_MODE)
+flow_read_sdc $mode
 foreach corner [dict keys $corner_libs] {
     read_spef -corner $corner $build_dir/eco_route_$corner.spef
 }
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [flow_block]
 set size_buffer sg13g2_buf_8
+set split_buffer sg13g2_buf_2
 
 # Pins over the slew or capacitance limit at the slow corner, by the timer's report
 proc size_violators {} {
     global build_dir
-    set file $build_dir/eco_size_violators.rpt
+    set file $build_dir/eco_size_${::mode}_violators.rpt
     report_check_types -max_slew -max_capacitance -violators -corner slow > $file
     set handle [open $file]
     set pins {}
@@ -81,7 +85,7 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-set report [open $build_dir/eco_size.txt w]
+set report [open $build_dir/eco_size_$mode.txt w]
 set unsized [dict create]
 for {set pass 1} {$pass <= 4} {incr pass} {
     set violators [size_violators]
@@ -150,9 +154,62 @@ foreach name $left {
 dict for {name reason} $unsized {
     puts $report "  not resized: $name ($reason)"
 }
-# Stronger drivers are faster: functional hold is repaired again where they took it below the margin.
+# Nets over the fanout limit: route-3 left two logic nets with nine loads each (_57288_/Y, _65727_/Y), which
+# the rounds' repair_design passed over. The loads with the most setup slack beyond the limit less one move
+# behind a buffer at their centre. Antenna diodes are not counted, as sign-off does not count them.
+set split 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net getFirstOutput] eq "NULL"} {
+        continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] <= $max_fanout} {
+        continue
+    }
+    set ranked {}
+    foreach iterm $loads {
+        set pin [get_pins -quiet [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+        set slack 1e9
+        if {[llength $pin]} {
+            set value [get_property $pin slack_max]
+            if {[string is double -strict $value]} {
+                set slack $value
+            }
+        }
+        lappend ranked [list $slack $iterm]
+    }
+    set moving [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr {[llength $loads] - $max_fanout}]]
+    set sum_x 0
+    set sum_y 0
+    foreach item $moving {
+        lassign [[lindex $item 1] getAvgXY] ok x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $split_buffer] eco_size_split_$split]
+    set inner [odb::dbNet_create $block eco_size_split_${split}_net]
+    $buffer setLocation [expr {round($sum_x / double([llength $moving]))}] [expr {round($sum_y / double([llength $moving]))}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+    foreach item $moving {
+        set iterm [lindex $item 1]
+        $iterm disconnect
+        $iterm connect $inner
+    }
+    puts $report "  [$net getName]: [llength $loads] loads, [llength $moving] with the most setup slack behind [$buffer getName]"
+    incr split
+}
+puts $report "$split nets over the fanout limit split"
+
+# Stronger drivers are faster: hold in this mode is repaired again where they took it below the margin.
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1
-puts $report [format "functional hold WNS after sizing: %.3f ns at the fast corner, %.3f ns at the slow corner" \
+puts $report [format "$mode hold WNS after sizing: %.3f ns at the fast corner, %.3f ns at the slow corner" \
     [sta::worst_negative_slack -corner fast -min] [sta::worst_negative_slack -corner slow -min]]
 puts $report "$buffered buffers put in after the drivers with no larger drive"
 close $report
@@ -196,7 +253,7 @@ foreach net [$block getNets] {
     }
 }
 global_route -end_incremental
-set drc_file $build_dir/eco_size_drc.rpt
+set drc_file $build_dir/eco_size_${mode}_drc.rpt
 detailed_route -output_drc $drc_file -verbose 1
 set antenna_rounds 0
 while {[check_antennas] > 0 && $antenna_rounds < 3} {
