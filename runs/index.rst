@@ -162,3 +162,30 @@ has run.
      - 19 open clock nets (routing, LVS)
      - not recorded
      - :doc:`route-2`
+   * - route-2-eco-destroy and route-2-eco-nondr, one functional ECO round on route-2 with the trunk-rule nets routed again whole, or with the rule taken off
+     - routing and antenna checks only
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - routing pass (whole) or 2 opens (rule off); 6 and 5 antenna nets
+     - not recorded
+     - :doc:`route-3`
+   * - route-3a (23:47 to 00:45), two ECO rounds (func, capture) on route-2, flow before c3451d6
+     - sign-off
+     - +0.017 (sign-off)
+     - 0
+     - +0.077 (capture, fast)
+     - 0
+     - DRC 0, LVS pass
+     - 1,058,791 (sign-off)
+     - :doc:`route-3`
+   * - route-3 (00:29 to 02:55), release run: three ECO rounds and sizing on route-2's layout, c3451d6
+     - sign-off
+     - +0.050 (sign-off)
+     - 0
+     - +0.077 (capture and func, fast)
+     - 0
+     - DRC 0, LVS pass
+     - 1,058,991 (sign-off)
+     - :doc:`route-3`

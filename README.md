@@ -15,7 +15,7 @@ in 16 chains over six staggered shift groups and memory BIST over all twelve mac
 
 ![routed design](runs/final.png)
 
-The routed design (release run route-2): the four macro rows (reference, coefficient and
+The routed design (release run route-3): the four macro rows (reference, coefficient and
 filtered bank of each lane) flush with the east edge, the two logic bands between them
 with their Metal5 traffic, and the west column with the sequencer, sample path, bus slave
 and BIST.
@@ -25,38 +25,40 @@ and BIST.
 The design is **not signed off**. The RTL was frozen at 24bdcb4; one change after the freeze,
 for a sign-off report, holds the sample inputs at 0 in test mode (specification, section RTL
 freeze). The outline is fixed, and `make signoff` takes a clean checkout through synthesis,
-scan, the clock tree, routing, the GDS and the hand-off views to the whole `signoff` run and
-the project's checks. The release run, route-2 on commit 300425a (flow) with the pending rows of the commit after it, ends SIGNOFF OPEN: 27 checks pass, and slack, clocks and electrical fail under rows of
-`signoff/pending`.
-What fails is listed in `signoff/pending` and under Open items: functional setup by 0.008 ns
-on one endpoint, capture-mode hold by up to 0.14 ns at the scan inputs and the core reset, a
-few slew pins and one clock-tree fanout, and one clock pin's slew at the typical corner.
-Figures below come from route-2 unless another run is named; the run table and records are
-under `runs/` (route-2, grt-2).
+scan, the clock tree, routing, the ECO rounds and sizing, the GDS and the hand-off views to
+the whole `signoff` run and the project's checks. The release run, route-3 on commit c3451d6
+(route-2's layout through the ECO stages), ends SIGNOFF OPEN: 29 checks pass, slack and
+clocks among them, and only electrical fails, under its row of `signoff/pending`: two logic
+nets with nine loads against the fanout limit of 8, and one scan-enable buffer at 341 fF
+against 300 fF in the capture mode. Of the project's checks, `check-clocks` fails on skew
+counted from the SRAM clock pins, which are advanced by design, and `check-capture` on two
+macro pin nets of lane 3. Figures below come from route-3 unless another run is named; the
+run table and records are under `runs/` (route-3, route-2, grt-2).
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at slow, 1.08 V, 125 C, 5% OCV | WNS >= 0, four modes, three corners | func and bist -0.008 ns (1 endpoint, `u_sequencer.fc[5]` to `lane0_hand_ref[13]`); typical +1.897, fast +2.440; shift +0.274, capture +14.18 (route-1: -1.061) | route-2 |
-| Hold and removal | >= 0 | func, bist and shift met at every corner (func fast +0.018); capture hold -0.141 ns at fast and -0.104 ns at typical (`test_si` to a chain's first flop), removal -0.032 ns (`rst_core_n`); route-1: -1.859 ns | route-2 |
-| Cells | about 31,000 (estimate; locked ceiling 62,000) | 57,640 from synthesis, 53,857 after the floorplan, 12 macros | route-2 |
+| Setup at slow, 1.08 V, 125 C, 5% OCV | WNS >= 0, four modes, three corners | met: func and bist +0.050 ns at slow, +1.889 typical, +2.436 fast; shift +0.279, capture +13.61 (route-2: -0.008) | route-3 |
+| Hold and removal | >= 0 | met: func +0.286, +0.175, +0.077 ns (slow, typical, fast); bist +0.077, shift +0.082 and capture +0.077 ns at fast (route-2: capture -0.141 ns, removal -0.032 ns) | route-3 |
+| Cells | about 31,000 (estimate; locked ceiling 62,000) | 57,628 from synthesis (sign-off's count), 53,857 after the floorplan, 12 macros | route-3 |
 | Lane count | 4 or 5 | 4 (5 would be about 61,000 cells) | place-1 |
-| Utilization at the floorplan, 3:2 outline | 53% | 52.91%, core 2,189.28 x 1,462.86 um, die 2,209.44 x 1,485.54 um | route-2 |
+| Utilization at the floorplan, 3:2 outline | 53% | 52.91%, core 2,189.28 x 1,462.86 um, die 2,209.44 x 1,485.54 um; 59.46% with the tree, repair and ECO cells at sign-off | route-3 |
 | Frame work | <= 260 of 364 cycles | 254 (frame after a mic frame) | bench on 304f8f4 |
 | Speaker latency | <= 160 cycles | 145 | bench on 304f8f4 |
-| Scan chains | 16, within 5% | 16 chains of 420 to 421 flops | route-2 |
-| Shift groups | >= 4, none over 25% | 6 groups, largest 21.8% (G5) | route-2 |
-| Scan shift with staggered clocks | every chain | 16 of 16 chains pass, 5 lockup latches | route-2, `make check-scan` |
-| Scan capture through the SRAM bypass | every macro input net | fails: 3, 13, 13 and 8 of about 190 pin nets a lane do not reach their bypass bit, behind buffers that the repair on the final global routes put on the pin nets (route-1: 1 net); 17 BIST data branches a lane are left to BIST | route-2, `make check-capture` |
-| Hold buffers | < 8% of cell area | 2.44% (1,575 cells, 25,741 um2) | route-2, `make check-hold` |
-| Core clock insertion | <= 3.0 ns | 3.048 ns at the latest register at the slow corner (func, bist), over; the script reads placement-estimate parasitics; sign-off's mean arrival is 2.619 ns (`clk_core`) and 2.748 ns (`hclk`) | route-2, `make check-clocks` |
-| Clock skew | <= 0.6 ns | 0.705 ns at the slow corner from an SRAM clock pin (0.35 ns early by design) to a lane-sum register, over; shift groups 0.201 to 0.410 ns; sign-off reads 0.618 ns | route-2, `make check-clocks` |
-| Clock-pin slew at typical | <= 150 ps (sign-off) | 173 ps at one pin (`u_lane_sum.low_sum[0][33]`), all others within | route-2 |
-| Static IR drop, func | <= 1.6% at the measured power (2% at 1.25 x) | VSS 10.1 mV (0.84%), VDD 6.53 mV (0.54%) at 92.5 mW, from the five taps of each rail | route-2 |
-| Static IR drop, shift | <= 2% at 1.25 x power | VSS 5.04 mV (0.420%), VDD 3.35 mV (0.279%) at 1.25 x 43.30 mW | route-2, `make check-ir` |
-| TopMetal2 spacing | 5 um beside wide lines | pass | route-2, `make check-tm2` |
-| BIST on the final netlist | passes | gate-level bench, all seven runs on the synthesised and final netlists, pass | route-2 (`gatesim`) |
-| Routing | no overflow, no DRC | global route 0 overflow; 0 router markers, antenna rounds 39, 10, 1, 0; sign-off DRC 0 violations (macros as the kit's black boxes, density not checked), LVS pass, antennas and routing pass | route-2 |
-| Coverage | 90% of lines and branches | 98.5% of lines, 95.9% of branches | route-2 |
+| Scan chains | 16, within 5% | 16 chains of 420 to 421 flops | route-3 |
+| Shift groups | >= 4, none over 25% | 6 groups, largest 21.8% (G5) | route-3 |
+| Scan shift with staggered clocks | every chain | 16 of 16 chains pass, 5 lockup latches | route-3, `make check-scan` |
+| Scan capture through the SRAM bypass | every macro input net | fails on lane 3 only: 2 of 197 pin nets (`A_MEN[0]` of the reference bank, `A_BIST_REN[0]` of the coefficient bank) sit on a hold delay cell's branch while the bypass load is on a sibling branch; lanes 0 to 2 pass (route-2: 3, 13, 13 and 8 nets); 15 to 20 BIST data branches a lane are left to BIST | route-3, `make check-capture` |
+| Hold buffers | < 8% of cell area | 2.47% (1,600 cells, 26,149 um2) | route-3, `make check-hold` |
+| Core clock insertion | <= 3.0 ns | 2.922 ns at the latest register at the slow corner on the final extraction (func, bist); sign-off's mean arrival is 2.622 ns (`clk_core`) and 2.753 ns (`hclk`); route-2 read 3.048 ns on placement estimates | route-3, `make check-clocks` |
+| Clock skew | <= 0.6 ns | over: 0.776 ns at the slow corner (func, bist), from an SRAM clock pin (about 0.35 ns early by design) to a sequencer register; 0.606 ns over the register clock pins alone; typical 0.555, fast 0.442; shift groups within; sign-off's clock skew figure is 0.617 ns | route-3, `make check-clocks` |
+| Clock-pin slew at typical | <= 150 ps (sign-off) | met; the far clock pin of route-2 (173 ps) stands behind an ECO repeater | route-3 |
+| Static IR drop, func | <= 1.6% at the measured power (2% at 1.25 x) | VSS 10.0 mV (0.83%) at 92.5 mW, from the five taps of each rail | route-3 |
+| Static IR drop, shift | <= 2% at 1.25 x power | VSS 5.05 mV (0.421%), VDD 3.34 mV (0.279%) at 1.25 x 43.35 mW | route-3, `make check-ir` |
+| TopMetal2 spacing | 5 um beside wide lines | pass | route-3, `make check-tm2` |
+| BIST on the final netlist | passes | gate-level bench, all seven runs on the synthesised and final netlists, pass | route-3 (`gatesim`) |
+| Routing | no overflow, no DRC | global route 0 overflow; 0 router markers after detailed routing and after every ECO stage; sign-off DRC 0 violations (2,146 s; macros as the kit's black boxes, density not checked), LVS pass, antennas and routing pass | route-3 |
+| Electrical | slew, capacitance, fanout within the Liberty limits | slew met; fanout: 2 pins at 9 loads (`_57288_/Y`, `_65727_/Y`, func and bist); capacitance: 1 pin at 341 fF in the capture mode (`fanout11324/X`, a `sg13g2_buf_1`) | route-3 |
+| Coverage | 90% of lines and branches | 98.5% of lines, 95.9% of branches | route-3 |
 
 ## Tests
 
@@ -116,51 +118,43 @@ installs the Debian packages it uses.
 | `runs/` | run table, run records, the sign-off record `signoff.csv` and the layout pictures |
 | `tests/faults/` | faults that sign-off plants in a copy of the project |
 
-`make place`, `make global_route`, `make route`, `make final`, `make gds` and `make views`
-rebuild the design up to that stage from a clean checkout, and `make signoff` does it all.
-Every stage keeps a hash of its inputs and is redone only when their content changes. At
-seven threads the release run route-2 took about 25 minutes to the clock tree, 9 minutes
-for the two global-route sessions and 53 minutes for detailed routing with three antenna
-rounds. Run it as `make signoff THREADS=7` to repeat it exactly.
+`make place`, `make global_route`, `make route`, `make eco`, `make final`, `make gds` and
+`make views` rebuild the design up to that stage from a clean checkout, and `make signoff`
+does it all. Every stage keeps a hash of its inputs and is redone only when their content
+changes. The routed database goes through ECO rounds (`ECO_MODES`, by default functional,
+functional and capture; run record route-3) and an electrical sizing stage before the final
+stage; `ECO_MODES=` (empty) skips both. At seven threads the layout of route-2 and route-3 took
+about 25 minutes to the clock tree, 9 minutes for the two global-route sessions, 53 minutes
+for detailed routing with three antenna rounds, 70 minutes for the three ECO rounds and about
+10 for the sizing. Run it as `make signoff THREADS=7` to repeat it exactly.
 
 ## Open items
 
-- Functional setup misses by 0.008 ns on one endpoint at the slow corner (route-2; route-1
-  missed by 1.061 ns on 33). Repair on the final global routes (run record grt-2) took the
-  global-route figure from -1.070 to -0.192 ns. The one failing endpoint is
-  `u_sequencer.fc[5]` to `u_sequencer.lane0_hand_ref[13]`; the lanes' multiplier and
-  accumulator adds, which synthesis maps as near ripple chains, and the nets that cross the
-  back-to-back macro rows of lanes 1 and 2 come next. Synthesis without the generic ABC
-  pass, whole (route-1, grt-2f) or for the adds only (grt-2g), did not improve the global
-  route.
-- Capture-mode hold at the fast corner: -0.141 ns from `test_si` to the first flop of a
-  chain and -0.032 ns removal from `rst_core_n` at the core reset synchronisers. The
-  sample-input conflict of route-1 (-1.859 ns) is gone with the RTL change, and the
-  `hresetn` removal with the fixed delay cells.
-- ECO rounds on the routed database: a functional round closed functional setup and most
-  slew misses, but its detailed route left 19 clock trunk and clock route nets open and 5
-  rerouted nets over the antenna ratio; a capture round stopped with DRT-0206 on the same
-  nets (run record route-2). No round is in the release. The router's treatment of the
-  non-default-rule clock nets in an ECO route has to be solved first, for example by
-  holding those nets' wires as special nets.
-- Electrical: 7 slew pins over at the slow corner on the crossing nets (worst 2.70 ns
-  against 2.51 ns), and 3 pins over the fanout limit of 8, the worst the root buffer of
-  `u_fbc_norm`'s divided clock with 16 buffers. No capacitance miss (route-1: 27).
-- One clock pin, `u_lane_sum.low_sum[0][33]`, at 173 ps of slew at the typical corner
-  (limit 150 ps).
-- `make check-clocks` fails: it measures the latest register clock arrival, not the mean:
-  3.048 ns of `clk_core` insertion against 3.0 ns, and 0.705 ns of skew counted from the SRAM
-  clock pins, which are advanced 0.35 ns by design. With the final SPEF its capture-mode
-  sessions crash inside OpenSTA (`sta::Graph::pinVertices`), so it reads placement
-  estimates.
-- `make check-capture` fails on every lane: 3, 13, 13 and 8 macro pin nets do not reach
-  their bypass bit, behind buffers (`sg13g2_buf_1` to `buf_4`, one delay cell) on the pin
-  nets. On route-1 only one net failed. The slew repair of the new global-route session
-  puts buffers on the pin nets, and the bypass fold, which follows only single chains of
-  buffers and delay cells back to the pin register, does not reach past a buffer that
-  drives several loads. Not yet diagnosed net by net. 17 BIST data branches a lane are
-  left to BIST.
+- Electrical (route-3): two logic nets keep nine loads against the fanout limit of 8
+  (`_57288_/Y`, `_65727_/Y`), which the ECO rounds' `repair_design` passed over, and in the
+  capture mode one scan-enable repair buffer (`fanout11324`, `sg13g2_buf_1`) drives 341 fF
+  against 300 fF; the functional-mode sizing stage does not see it, since that mode holds the
+  net constant. The flow after c3451d6 splits nets over the fanout limit and sizes in the
+  capture mode too; that change has not yet been through a release run.
+- `make check-clocks` fails on skew: 0.777 ns at the slow corner in func and bist, counted
+  from an SRAM clock pin, which the tree advances by about 0.35 ns by design (review finding 9),
+  to the latest register. Over the register clock pins alone it reads 0.606 ns, also over. Insertion is
+  within 3.0 ns on the final extraction (2.922 ns at the latest register).
+- `make check-capture` fails on lane 3: two macro pin nets (`A_MEN[0]` of the reference bank,
+  `A_BIST_REN[0]` of the coefficient bank) hang on a hold delay cell's branch of their pin
+  register, while the wrapper's bypass load sits on a sibling branch that leads to other macro
+  pins; the fold cannot put one load on both branches.
+- The ECO rounds take their parasitics from the flow's own extraction, which reads the
+  scan-out buffer nets (`test_so[N]_chain_buffer*`) under names with brackets and leaves them
+  without parasitics (STA-1650); the final stage renames them before sign-off's extraction.
+- The ECO rounds' `repair_design` judges nets on Steiner estimates; the sizing stage works on
+  the extracted wires instead. Placement estimates under the extraction, which would have
+  estimated the rounds' new nets, stop the repair (EST-0104).
 - The shift-mode IR check reads the kit's layer resistances, which the flow's fitted RC
   values replace in the database; sign-off's `ir` does the same.
 - The release flow ran at seven threads; `make signoff` at its default of eight threads
   gives a different, equally valid layout.
+- Earlier items still stand: the reference model closes a timed-out strobe set one cycle
+  later than the RTL (specification, section Frame start and strobes), the feedback canceller
+  adapts slowly under its normalization (specification, section Prefilter and normalization),
+  and five mutants survive (Tests).
