@@ -189,3 +189,12 @@ has run.
      - DRC 0, LVS pass
      - 1,058,991 (sign-off)
      - :doc:`route-3`
+   * - route-4 (02:06 to 04:04), release run: route-3 with the sizing stage in both modes, 29e9da2
+     - sign-off, SIGNOFF PASS
+     - +0.050 (sign-off)
+     - 0
+     - +0.077 (capture and func, fast)
+     - 0
+     - DRC 0, LVS pass
+     - 1,059,016 (sign-off)
+     - :doc:`route-4`
