@@ -17,6 +17,7 @@
     "rtl/wf_sample_in.sv",
     "rtl/wf_noise_lfsr.sv",
     "rtl/wf_fbc_norm.sv",
+    "rtl/wf_add.sv",
     "rtl/wf_lane_sum.sv",
     "rtl/wf_lane.sv",
     "rtl/wf_sequencer.sv",

@@ -359,6 +359,40 @@ architecture is reviewed the same way and added here.
        fanout limit into several groups, and gives every new cell an unused
        name.
      - Run clean-1, sizing stage (run record clean-1).
+   * - 31
+     - serious
+     - Found in run clean-1, sign-off: setup missed by 0.189 ns at the slow
+       corner, on the lane sum's first stage (a 24-bit add through 30 gates,
+       5.9 ns) and on lane 0's ``product_s6``. Synthesis's generic gate
+       mapping had rebuilt the Kogge-Stone carry trees of those additions as
+       carry chains.
+     - The lane sum, and each lane's three carry-propagate additions as
+       instances of a new module ``wf_add``, are mapped as Brent-Kung trees
+       without that step (RTL change recorded in the specification, section
+       RTL freeze).
+     - Next clean build (run record clean-2).
+   * - 32
+     - serious
+     - Found in run clean-1, ``make check-capture`` on lane 0: hold repair put
+       a delay cell of its own on two reference-bank BIST data pins, after
+       the fan-out buffer of their background bit, where no fold reaches and
+       no fan-out buffer drives.
+     - The sizing stage moves each chain of delay cells that drives only BIST
+       data pins ahead of the fan-out buffer that fed it, so the delay holds
+       for every branch of that buffer (repair ahead of the branch point).
+       A chain with no buffer ahead of it stays and is listed.
+     - On a copy of clean-1's sized database: both chains moved, bist-mode
+       setup on those branches +3.79 ns or more, hold +0.26 ns at the fast
+       corner (placement parasitics). ``make check-capture`` on the next
+       clean build.
+   * - 33
+     - moderate
+     - Found in run clean-1: lane 0's ``product_s6[38]`` passed the sizing
+       stage and failed sign-off by 0.138 ns, its last ``sg13g2_xor2_1``
+       driving 73 fF at 0.96 ns of slew. The stage buffered long last nets
+       on failing paths only.
+     - Paths within the setup margin (0.1 ns) count too.
+     - Next clean build, sizing stage.
 
 The review also worked through these items and found them sound. The frame
 budget was 252 of 260 cycles and the latency about 144 of 160 cycles, and the

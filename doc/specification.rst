@@ -1625,6 +1625,22 @@ Changes after the freeze:
        the specification allows, bit for bit with the model. The synthesis
        grew to 58,954 cells (861,728 um2 with scan flops, 53.45% on the
        fixed outline).
+   * - Each lane's three carry-propagate additions (``product_s6``, the
+       accumulator and the coefficient update's total) are instances of a
+       module of their own, ``wf_add``. Function, latency and registers are
+       unchanged.
+     - Run clean-1, sign-off: setup missed by 0.189 ns at the slow corner on
+       the lane sum's first stage and by 0.138 ns on lane 0's
+       ``product_s6``. Synthesis's generic gate mapping had rebuilt those
+       additions' carry trees as carry chains (30 gates on the lane sum's
+       24-bit add). As modules of their own, they and the lane sum are
+       mapped as Brent-Kung trees without that step, by the synthesis
+       script.
+     - The benches, unchanged, and sign-off's equivalence proof of the
+       netlist against the RTL on the next clean build. With no wires at the
+       slow corner a lane's ``product_s6``, ``acc_q`` and ``coef_s7`` inputs
+       come at 1.97, 2.95 and 2.73 ns instead of 4.22, 4.45 and 4.02 ns, for
+       1,170 um2 more a lane.
 
 The outline is fixed with the RTL. The synthesis of the frozen RTL gives
 848,092 um2 of standard cells with scan flops, which with the 845,231 um2 of

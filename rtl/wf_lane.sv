@@ -353,11 +353,27 @@ module wf_lane
   logic               acc_valid_q;
   logic [2:0]         acc_pass_q;
 
+  // The two carry-propagate additions are modules of their own (wf_add), which synthesis maps as carry trees.
+  logic [39:0] product_total;
+  logic [47:0] acc_total;
+
+  wf_add #(.W(40)) u_product_add (
+    .a(mac_s5.sum[39:0]),
+    .b(mac_s5.carry[39:0]),
+    .y(product_total)
+  );
+
+  wf_add #(.W(48)) u_acc_add (
+    .a(cmd[6].first ? 48'd0 : acc_q),
+    .b(cmd[6].enable ? 48'(product_s6) : 48'd0),
+    .y(acc_total)
+  );
+
   always_ff @(posedge mac_clk) begin
     mac_s5 <= product_pair(word_s4[23:0], hist_mac_s4);
-    product_s6 <= mac_s5.sum[39:0] + mac_s5.carry[39:0];
+    product_s6 <= $signed(product_total);
     if (cmd[6].valid) begin
-      acc_q <= (cmd[6].first ? 48'sd0 : acc_q) + (cmd[6].enable ? 48'(product_s6) : 48'sd0);
+      acc_q <= $signed(acc_total);
     end
   end
 
@@ -441,7 +457,11 @@ module wf_lane
   logic signed [23:0] coef_s7;
   logic [31:0]        word_s7;
 
-  assign update_total = update_sum_s6 + update_carry_s6;
+  wf_add #(.W(48)) u_update_add (
+    .a(update_sum_s6),
+    .b(update_carry_s6),
+    .y(update_total)
+  );
   assign coef_wide = update_total[47:23];
 
   always_ff @(posedge update_clk) begin

@@ -207,16 +207,18 @@ foreach name $left {
     puts $report "  $name: [size_buffer_after $net]"
 }
 
-# The same for the last net of a failing setup path that runs far from a driver with no larger drive: on
-# the clean build a sg13g2_xnor2_1 of the lane sum drove 60 fF to its register, 0.76 ns and 0.79 ns of slew.
+# The same for the last net of a setup path under the margin that runs far from a driver with no larger
+# drive: on the clean build a sg13g2_xnor2_1 of the lane sum drove 60 fF to its register, 0.76 ns and 0.79 ns of
+# slew. Paths within the margin count too: there lane 0's product_s6[38] passed here and failed sign-off by
+# 0.138 ns, its last sg13g2_xor2_1 driving 73 fF at 0.96 ns of slew.
 if {$mode in {func bist}} {
     set file $build_dir/eco_size_${mode}_setup.rpt
-    report_checks -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 -slack_max 0 \
-        -format end > $file
+    report_checks -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 \
+        -slack_max $setup_margin -format end > $file
     set handle [open $file]
     set endpoints {}
     foreach line [split [read $handle] \n] {
-        if {[regexp {^(\S+)\s+\(\S+\)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
+        if {[regexp {^(\S+)\s+\(\S+\)\s+\S+\s+\S+\s+\S+\s+\((VIOLATED|MET)\)} $line -> pin]} {
             lappend endpoints $pin
         }
     }
@@ -326,6 +328,104 @@ puts $report "$split split buffers on the nets over the fanout limit"
 # That repair can split a macro pin register's tree again, so the bypass fold follows it, as in the rounds.
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1
 flow_fold_at_pins
+
+# Hold cells on a BIST data branch go ahead of the branch's fan-out buffer. A background bit's tree ends in
+# fan-out buffers, one branch of which the fold gives to scan, and the rest are left to BIST. Hold repair puts
+# its delay cells on the branch that misses, after the buffer: on the clean build clean-1 two reference-bank
+# data pins of lane 0 (B_BIST_DIN[14], [15]) hung on a sg13g2_dlygate4sd3_1 of their own, which no fold reaches
+# and no fan-out buffer drives. Here the chain of single-load delay cells that drives only BIST data pins
+# (and their antenna diodes) moves in front of the buffer that drove it, so that the buffer drives those pins
+# and the delay holds for every branch of that buffer. A chain whose driver is no buffer stays and is listed.
+set hoist_nets [dict create]
+proc size_is_delay {inst} {
+    return [string match sg13g2_dlygate* [[$inst getMaster] getName]]
+}
+proc size_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+proc size_hoist_bist_data_hold {} {
+    global block report hoist_nets
+    set moved 0
+    set left 0
+    foreach inst [$block getInsts] {
+        if {![size_is_delay $inst]} {
+            continue
+        }
+        set net [[$inst findITerm X] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set loads [size_loads $net]
+        set data 0
+        set other 0
+        foreach iterm $loads {
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock] && [string match {[AB]_BIST_DIN*} [[$iterm getMTerm] getName]]} {
+                incr data
+            } elseif {![string match sg13g2_antenna* [$master getName]]} {
+                incr other
+            }
+        }
+        if {$data == 0 || $other > 0} {
+            continue
+        }
+        # The chain: single-load delay cells up to the first other driver
+        set chain [list $inst]
+        set top $inst
+        while {1} {
+            set in_net [[$top findITerm A] getNet]
+            set output [$in_net getFirstOutput]
+            if {$output eq "NULL"} {
+                break
+            }
+            set driver [$output getInst]
+            if {[size_is_delay $driver] && [llength [size_loads $in_net]] == 1} {
+                set top $driver
+                lappend chain $top
+                continue
+            }
+            break
+        }
+        set in_net [[$top findITerm A] getNet]
+        set output [$in_net getFirstOutput]
+        set pins [llength $loads]
+        if {$output eq "NULL" || ![string match sg13g2_buf_* [[[$output getInst] getMaster] getName]]} {
+            puts $report "  BIST data hold chain left in place: [$net getName], $pins pins, driven through\
+                [llength $chain] delay cells by [expr {$output eq "NULL" ? "nothing" : [[[$output getInst] getMaster] getName]}]"
+            incr left
+            continue
+        }
+        set buffer [$output getInst]
+        set up_net [[$buffer findITerm A] getNet]
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $in_net
+        }
+        [$top findITerm A] disconnect
+        [$top findITerm A] connect $up_net
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $net
+        lassign [$buffer getLocation] x y
+        foreach cell $chain {
+            $cell setLocation $x $y
+            $cell setPlacementStatus PLACED
+        }
+        foreach changed [list $net $in_net $up_net] {
+            dict set hoist_nets [$changed getName] $changed
+        }
+        puts $report "  BIST data hold chain of [llength $chain] delay cells moved ahead of [$buffer getName]:\
+            [$in_net getName] now drives $pins more pins"
+        incr moved
+    }
+    puts $report "$moved BIST data hold chains moved ahead of their fan-out buffer, $left left in place"
+}
+size_hoist_bist_data_hold
 puts $report [format "$mode hold WNS after sizing: %.3f ns at the fast corner, %.3f ns at the slow corner" \
     [sta::worst_negative_slack -corner fast -min] [sta::worst_negative_slack -corner slow -min]]
 puts $report "$buffered buffers put in after the drivers with no larger drive"
@@ -338,6 +438,9 @@ foreach net [$block getNets] {
     if {![$net isSpecial] && (![dict exists $nets_before $name] || [dict get $nets_before $name] != [llength [$net getITerms]])} {
         dict set touched $name $net
     }
+}
+dict for {name net} $hoist_nets {
+    dict set touched $name $net
 }
 foreach inst $unchanged {
     set name [$inst getName]

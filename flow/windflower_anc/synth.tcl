@@ -26,8 +26,19 @@ hierarchy -check -top $top
 # one-hot and merged the pass flag into one of its bits, so the netlist's registers no longer matched the RTL's
 # for the equivalence proof. Adders map to Kogge-Stone carry trees: on a lane's multipliers and accumulator
 # that was 2.0 ns faster at the slow corner than the default ripple carry, for 7% more area.
+# The lane sum and the lanes' carry-propagate additions (the modules wf_add) map to Brent-Kung carry trees
+# and stay out of the generic gate mapping inside synth (its abc pass), which had rebuilt their adders as
+# carry chains: on the clean build clean-1 the band sum's 24-bit add ran through 30 gates, 5.9 ns of the
+# -0.189 ns path from a lane accumulator. Mapped so, with no wires at the slow corner, a lane sum register
+# input came at 2.62 ns instead of 3.78 ns, for 480 um2 less area, and a lane's product_s6, acc_q and coef_s7
+# at 1.97, 2.95 and 2.73 ns instead of 4.22, 4.45 and 4.02 ns, for 1,170 um2 more a lane. Kogge-Stone trees
+# there, or the lanes mapped whole without that pass, were as fast or faster for 7,000 to 14,000 um2 more a
+# lane, which the outline's 53% starting utilization cannot hold.
 synth -top $top -nofsm -run :fine
-synth -top $top -run fine:check -extra-map +/choices/kogge-stone.v
+techmap wf_add* wf_lane_sum*
+synth -top $top -noabc -run fine:check -extra-map +/choices/kogge-stone.v
+abc * wf_add* %d wf_lane_sum* %d
+opt -fast
 chformal -remove
 delete t:\$print
 
