@@ -66,3 +66,52 @@ of the fourth. At that edge the sequencer is still in reset and sends no valid c
 and the lane's clock gates and loads follow the valid bits, so lane 2 is in its reset
 state on the fourth edge either way. In test mode the stage passes the raw reset and
 the flop is unused.
+
+The mutants run on the RTL with the ``wf_add`` modules caught 28 of 30 and 20 of 20.
+Besides the reset stage above it left one new survivor, bit 3 of the product input of lane
+2's accumulator addition (``gen_lane[2].u_lane.u_acc_add.b[3]``) stuck at 1. Every tap of
+lane 2 whose product has bit 3 clear then adds 8 too much, so over the 128 taps that the
+lane adds in C0 and C1 its accumulator comes out 0 to 1,024 high. The rounding to ``y``
+shows this only when the sum lies that close below a boundary. The boundary frames of
+``test=impulse`` put the sum just above one, where a sum that is too high rounds the same,
+and in the other runs no sum of lane 2 came that close by chance.
+
+``test=impulse`` now follows those 12 frames with 12 more in which ``ref0`` and ``ref1``
+put the control-filter sum 1 to 8 below a rounding boundary, with no condition on the lane
+pairs. A sum that comes out 8 or more too high in any lane then moves ``y`` up by one LSB,
+and the speaker sample down by one. On the RTL all 12 frames reach the window and the run
+passes bit for bit with the model. On a copy of the RTL with the bit forced to 1 in lane
+2's accumulator addition alone, every one of the 12 frames fails, for example::
+
+    frames with y next to a rounding boundary: 7 of 12
+    ERROR @385382 cycle 53960: speaker sample of frame 186 (mic, start 53815): design -183, model -182 (spec)
+    frames with y just below a rounding boundary: 12 of 12
+    BENCH FAIL (12 errors)
+
+The new frames add about 3,200 cycles to the run. It took 3.4 s in the bench check of
+``build/mutant19/bench``, and on a loaded machine its time stays within the spread of
+repeated runs (4.3 to 6.1 s, against 4.5 to 6.1 s before). In the mutants run
+``build/mutant19/mutants`` the mutant is caught by ``test=impulse``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - All modules
+     - Control logic
+     - Survivors
+   * - before the below-boundary frames
+     - 28 of 30 (1 proved equivalent)
+     - 20 of 20 (2 proved equivalent)
+     - reset stage of lane 2, lane 2's accumulator bit 3
+   * - ``build/mutant19/mutants``
+     - 29 of 30 (2 proved equivalent)
+     - 20 of 20 (2 proved equivalent)
+     - reset stage of lane 2
+
+On the same RTL the two runs drew one mutant differently. Slot 10 of the draw over all
+modules was ``u_mbist.state_q[0]`` inverted in ``state_q == FINISH`` (``wf_mbist.sv`` line
+248, caught) in the earlier run and ``u_mbist.state_q[0]`` stuck at 0 in the ``ENTER``
+decode (line 105) in ``build/mutant19/mutants``. That one was proved equivalent and replaced
+by slot 31, bit 1 of the ``PASS_PC`` step-term slot in lane 1, which ``test=strobes``
+catches. We have not found why the draw moved.

@@ -799,10 +799,12 @@ package wf_bench_pkg;
   // white forward input, uniform, 6,928 rms (-13.5 dBFS)
   localparam int FEEDBACK_INPUT = 12000;
   localparam int STIM_BOUNDARY = 4;
+  localparam int STIM_BELOW = 5;
 
   bit saturate_cw = 0;
   int cw_hits = 0;
   int boundary_hits = 0;
+  int below_hits = 0;
 
   // bench acoustics: error mic hears a delayed primary and secondary path
   int plant_spk[8];
@@ -848,7 +850,14 @@ package wf_bench_pkg;
         sample[1] = rand_sample(32767);
         sample[2] = 0;
         sample[3] = 0;
-        if (find_boundary_samples(sample[0], sample[1])) boundary_hits++;
+        if (find_boundary_samples(0, sample[0], sample[1])) boundary_hits++;
+      end
+      STIM_BELOW: begin
+        sample[0] = rand_sample(32767);
+        sample[1] = rand_sample(32767);
+        sample[2] = 0;
+        sample[3] = 0;
+        if (find_boundary_samples(1, sample[0], sample[1])) below_hits++;
       end
       default: begin
         sample[0] = rand_sample(32767);
@@ -862,19 +871,24 @@ package wf_bench_pkg;
   // Picks ref0 and ref1 so that the next control-filter sum S lies at most 63 above a rounding
   // boundary ((S + 2^21) mod 2^22 < 64) with bit 6 set in both lane-pair sums. An error of 64 in
   // either pair sum then moves y by one LSB. It gives up when the far pair's bit 6 is clear.
-  function bit find_boundary_samples(inout int ref0, inout int ref1);
+  // With below set, S lies 1 to 8 below a boundary instead, with no condition on the pairs, so a
+  // sum that comes out 8 or more too high in any lane moves y up by one LSB.
+  function bit find_boundary_samples(bit below, inout int ref0, inout int ref1);
+    localparam longint BELOW_SPAN = 8;
     longint pair[2];
     longint w0_first;
     longint w1_first;
     longint near_sum;
-    int floor_offset;
+    longint floor_offset;
+    longint ceiling_offset;
     int p;
     wf_config_t cfg;
     p = primary();
     cfg = cand_cfg[p];
     cand[p].control_pair_sums(cfg, pair);
-    if (!pair[1][6]) return 0;
-    floor_offset = int'(pair[1] & 63);
+    if (!below && !pair[1][6]) return 0;
+    floor_offset = below ? (64'sd1 <<< 22) - BELOW_SPAN : (pair[1] & 63);
+    ceiling_offset = below ? (64'sd1 <<< 22) : 64;
     w0_first = cfg.tapen_c0[0] ? longint'(cand[p].w0[0]) : 0;
     w1_first = cfg.tapen_c1[0] ? longint'(cand[p].w1[0]) : 0;
     if (w0_first == 0) return 0;
@@ -885,12 +899,12 @@ package wf_bench_pkg;
       near_sum = pair[0] + pair[1] + w1_first * x1 + w0_first * SAMPLE_MIN;
       offset = (near_sum + (64'sd1 <<< 21)) & ((64'sd1 <<< 22) - 1);
       for (int x0 = SAMPLE_MIN; x0 <= SAMPLE_MAX; x0++) begin
-        if (offset >= floor_offset && offset < 64) begin
+        if (offset >= floor_offset && offset < ceiling_offset) begin
           longint near_pair;
           longint y;
           near_pair = near_sum - pair[1];
           y = (near_sum + (64'sd1 <<< 21)) >>> 22;
-          if (near_pair[6] && y > -30000 && y < 30000) begin
+          if ((below || near_pair[6]) && y > -30000 && y < 30000) begin
             ref0 = x0;
             ref1 = x1;
             return 1;
@@ -1201,6 +1215,12 @@ package wf_bench_pkg;
     run_frames(12);
     $display("frames with y next to a rounding boundary: %0d of 12", boundary_hits);
     if (boundary_hits < 6) fail($sformatf("bench: only %0d of 12 frames put y next to a rounding boundary", boundary_hits));
+
+    // and just below one
+    stimulus = STIM_BELOW;
+    run_frames(12);
+    $display("frames with y just below a rounding boundary: %0d of 12", below_hits);
+    if (below_hits < 6) fail($sformatf("bench: only %0d of 12 frames put y just below a rounding boundary", below_hits));
 
     // impulse on each reference with the control filters frozen
     reg_write(A_CTRL, 32'h05);
