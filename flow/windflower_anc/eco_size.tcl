@@ -413,8 +413,8 @@ proc size_hoist_bist_data_hold {} {
         [$buffer findITerm A] connect $net
         lassign [$buffer getLocation] x y
         foreach cell $chain {
-            $cell setLocation $x $y
             $cell setPlacementStatus PLACED
+            $cell setLocation $x $y
         }
         foreach changed [list $net $in_net $up_net] {
             dict set hoist_nets [$changed getName] $changed
