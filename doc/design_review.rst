@@ -370,7 +370,9 @@ architecture is reviewed the same way and added here.
        instances of a new module ``wf_add``, are mapped as Brent-Kung trees
        without that step (RTL change recorded in the specification, section
        RTL freeze).
-     - Next clean build (run record clean-2).
+     - Run clean-2, sign-off: worst register-to-register setup +0.197 ns at
+       the slow corner in func and bist; the lane sum and ``product_s6`` are
+       no longer among the worst paths. Equivalence passes.
    * - 32
      - serious
      - Found in run clean-1, ``make check-capture`` on lane 0: hold repair put
@@ -383,8 +385,8 @@ architecture is reviewed the same way and added here.
        A chain with no buffer ahead of it stays and is listed.
      - On a copy of clean-1's sized database: both chains moved, bist-mode
        setup on those branches +3.79 ns or more, hold +0.26 ns at the fast
-       corner (placement parasitics). ``make check-capture`` on the next
-       clean build.
+       corner (placement parasitics). Run clean-2: three chains moved,
+       ``make check-capture`` passes on all four lanes.
    * - 33
      - moderate
      - Found in run clean-1: lane 0's ``product_s6[38]`` passed the sizing
@@ -392,7 +394,44 @@ architecture is reviewed the same way and added here.
        driving 73 fF at 0.96 ns of slew. The stage buffered long last nets
        on failing paths only.
      - Paths within the setup margin (0.1 ns) count too.
-     - Next clean build, sizing stage.
+     - Run clean-2, sizing stage: no such net was left to buffer, and
+       ``product_s6`` met timing at sign-off.
+   * - 34
+     - serious
+     - Found in run clean-2, sign-off: recovery missed by 0.880 ns at the slow
+       corner in func and bist, from ``hresetn`` to ``u_hreset_core_sync`` and
+       the bus registers. Capture mode times ``hresetn`` as a tester input, and
+       its removal check there took six delay cells (3.5 ns at the slow
+       corner), more than the functional budget leaves.
+     - Open. Holding ``hresetn`` and ``rst_core_n`` at 1 in capture, or gating
+       ``hresetn`` in test mode, would remove the conflict; either changes the
+       specification's mode table.
+     - Pending row ``windflower_anc:slack``.
+   * - 35
+     - moderate
+     - Found in run clean-2, sign-off: clock slew 162.9 ps against 150 ps at
+       the typical corner on ``u_sequencer.coef_wr_addr[6]``, a register 340 um
+       from its leaf buffer.
+     - Open. A scripted ECO that moves the register onto a near leaf of its
+       group, or a far-sink rule in the first ECO round that covers it.
+     - Pending row ``windflower_anc:clocks``.
+   * - 36
+     - moderate
+     - Found in run clean-2: the sizing stage stopped with ODB-0359, since the
+       move of a BIST data hold cell set the location of a cell that the stage
+       had locked. The earlier try had used an unlocked database.
+     - The lock is released before the move (commit 5a37ebb), tried on a locked
+       copy of clean-1's sized database.
+     - Run clean-2, sizing stage on 5a37ebb.
+   * - 37
+     - serious
+     - Found in run clean-2, ``make check-clocks``: ``clk_core`` insertion
+       3.476 ns and skew 1.029 ns at the slow corner, shift groups G3 and G4 at
+       0.679 and 0.642 ns. The tree stage's own estimate already had the latest
+       register at 3.233 ns, and the stage went on.
+     - Open. The tree stage should stop when its estimate misses the target,
+       and the extra trunk and pad delay against clean-1 is still to be traced.
+     - ``make check-clocks`` on the next build.
 
 The review also worked through these items and found them sound. The frame
 budget was 252 of 260 cycles and the latency about 144 of 160 cycles, and the

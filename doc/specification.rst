@@ -1637,10 +1637,12 @@ Changes after the freeze:
        mapped as Brent-Kung trees without that step, by the synthesis
        script.
      - The benches, unchanged, and sign-off's equivalence proof of the
-       netlist against the RTL on the next clean build. With no wires at the
+       netlist against the RTL on run clean-2, which pass. With no wires at the
        slow corner a lane's ``product_s6``, ``acc_q`` and ``coef_s7`` inputs
        come at 1.97, 2.95 and 2.73 ns instead of 4.22, 4.45 and 4.02 ns, for
-       1,170 um2 more a lane.
+       1,170 um2 more a lane. On run clean-2 the synthesis has 58,783 cells
+       (866,541 um2 with scan flops, 53.60% on the fixed outline), and the
+       worst register-to-register setup slack at sign-off is +0.197 ns.
 
 The outline is fixed with the RTL. The synthesis of the frozen RTL gives
 848,092 um2 of standard cells with scan flops, which with the 845,231 um2 of

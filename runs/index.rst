@@ -225,3 +225,12 @@ has run.
      - DRC 0, LVS pass
      - 1,086,049 (sign-off)
      - :doc:`clean-1`
+   * - clean-2 (12:11 to 16:33), ``make signoff`` at eight threads from a clean checkout, flow through the ECO rounds from f0b494c, sizing, sign-off and checks on 5a37ebb
+     - sign-off, SIGNOFF FAIL (clocks; slack open)
+     - -0.880 (sign-off, ``hresetn`` recovery); register to register +0.197; global route 0.000
+     - -14.54 (64 endpoints)
+     - +0.070 (shift and capture, fast)
+     - 0
+     - DRC 0, LVS pass
+     - 1,098,532 (sign-off)
+     - :doc:`clean-2`

@@ -15,49 +15,66 @@ in 16 chains over six staggered shift groups and memory BIST over all twelve mac
 
 ![routed design](runs/final.png)
 
-The routed design of the clean build clean-1: the four macro rows (reference, coefficient and
+The routed design of the clean build clean-2: the four macro rows (reference, coefficient and
 filtered bank of each lane) flush with the east edge, the two logic bands between them with
 their Metal5 traffic, and the west column with the sequencer, sample path, bus slave and BIST.
 
 ## Status
 
-The design is **not signed off**. The clean build clean-1 (`make signoff` at eight threads from
-a clean checkout into an empty build folder, commit 98b3122, run record clean-1) ends
-**SIGNOFF OPEN**: 29 checks pass, and setup slack is open at -0.189 ns at the slow corner in
-func and bist, on seven lane-sum and lane 0 multiplier endpoints (`signoff/pending`). Every
-other sign-off check passes on that build, DRC (0 violations) and LVS among them. The project's
-own checks on the same build are listed under Tests. The previous release run route-4 passed
-sign-off but missed two of the project's own targets, and was made on a copied build; this
-build fixes those targets, the 3:2 die and the canceller's step, and loses setup margin on
-the lane sum (run record clean-1).
+The design is **not signed off**. The clean build clean-2 (`make signoff` at eight threads from
+a clean checkout into an empty build folder, run record clean-2) ends **SIGNOFF FAIL**: 28
+checks pass, the clock slew check fails on one register pin, and slack is open. The flow up to
+the ECO rounds ran on commit f0b494c, and the sizing stage, the final stage, the sign-off run and
+the project's checks on 5a37ebb, in the same checkout and build folder (the sizing stage had
+stopped on a fault that 5a37ebb fixes; make redid only that stage and those after it).
 
-Figures come from clean-1 unless another run is named.
+Against clean-1, the lane sum and lane multiplier paths now meet timing: the worst
+register-to-register setup slack is +0.197 ns at the slow corner (clean-1: -0.189 ns), and scan
+capture passes on all four lanes. Two new misses keep the build from sign-off:
+
+- Recovery at the slow corner in func and bist, -0.880 ns on 64 endpoints, from `hresetn` to
+  the reset pins of `u_hreset_core_sync` and of the bus registers. The capture mode times
+  `hresetn` as a tester input, and its hold repair put six delay cells (3.5 ns at the slow
+  corner) on the port, more than the functional budget leaves after the fabric's 9 ns and the
+  bus clock's mean arrival. No delay meets both checks (`signoff/pending`).
+- Clock slew of 162.9 ps against 150 ps at the typical corner on the clock pin of
+  `u_sequencer.coef_wr_addr[6]`, a register placed 340 um from its leaf buffer
+  (`signoff/pending`).
+
+`make checks` fails on the clock targets as well: `clk_core` insertion is 3.476 ns and skew
+1.029 ns at the slow corner (targets 3.0 and 0.6 ns), and shift groups G3 and G4 are at 0.679 and
+0.642 ns. The tree was already 0.23 ns over the insertion target at the tree stage (latest
+register 3.233 ns by the placement estimate), which the flow does not stop on. Every other
+project check passes, scan capture on all four lanes among them.
+
+Figures come from clean-2 unless another run is named.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at slow, 1.08 V, 125 C, 5% OCV | WNS >= 0, four modes, three corners | **missed**: func and bist -0.189 ns at slow (7 endpoints, TNS -0.642 ns), +1.725 typical, +2.449 fast; shift +0.158, capture +13.80 | clean-1 |
-| Hold and removal | >= 0 | met: func +0.279, +0.153, +0.084 ns (slow, typical, fast); bist, shift and capture +0.082 ns or more at fast | clean-1 |
-| Cells | about 31,000 (estimate; locked ceiling 62,000) | 58,954 from synthesis (sign-off's count), 55,039 logic cells after the floorplan, 12 macros | clean-1 |
+| Setup at slow, 1.08 V, 125 C, 5% OCV | WNS >= 0, four modes, three corners | **missed** in func and bist by the `hresetn` recovery paths: -0.880 ns at slow (64 endpoints, sign-off's TNS over them 14.54 ns); register to register +0.197 ns at slow; +1.848 typical, +2.432 fast; shift +0.024, capture +12.681 | clean-2 |
+| Hold and removal | >= 0 | met: func +0.264, +0.170, +0.091 ns (slow, typical, fast); bist, shift and capture +0.070 ns or more at fast | clean-2 |
+| Cells | about 31,000 (estimate; locked ceiling 62,000) | 58,783 from synthesis (sign-off's count), 55,181 logic cells after the floorplan, 12 macros | clean-2 |
 | Lane count | 4 or 5 | 4 (5 would be about 61,000 cells) | place-1 |
-| Outline, 3:2 at 53% | die and core 3:2, 53% | die 2,222.40 x 1,481.76 um (3,293,063 um2), core 2,188.80 x 1,459.08 um; 53.45% at the floorplan on this synthesis; 60.47% with the tree, repair and ECO cells at sign-off | clean-1 |
-| Frame work | <= 260 of 364 cycles | 254 (frame after a mic frame) | bench on 98b3122 |
-| Speaker latency | <= 160 cycles | 145 | bench on 98b3122 |
-| Canceller convergence | 20 dB within 2,515 periods (specification, section Step sizes) | 1,260 periods | bench on 98b3122 |
-| Scan chains | 16, within 5% | 16 chains of 422 or 423 flops (6,763 scan flops) | clean-1 |
-| Shift groups | >= 4, none over 25% | 6 groups of 967, 960, 960, 960, 1,447 and 1,469 flops; largest 21.7% (G5) | clean-1 |
-| Scan shift with staggered clocks | every chain | 16 of 16 chains pass, 5 lockup latches | clean-1, `make check-scan` |
-| Scan capture through the SRAM bypass | every macro input net | **missed on lane 0**: 2 of 196 pin nets (`B_BIST_DIN[14]`, `B_BIST_DIN[15]` of the reference bank) hang behind hold delay cells on branches of a BIST background bit and are not seen by scan; lanes 1 to 3 pass; 16 to 20 BIST data branches a lane behind buffers are left to BIST | clean-1, `make check-capture` |
-| Hold buffers | < 8% of cell area | 3.07% (2,038 cells, 33,271 um2) | clean-1, `make check-hold` |
-| Core clock insertion | <= 3.0 ns | 2.755 ns at the latest sink at the slow corner on the final extraction (func, bist); sign-off's mean arrival 2.613 ns (`clk_core`) and 2.755 ns (`hclk`) | clean-1, `make check-clocks` |
-| Clock skew | <= 0.6 ns, every sink, every mode, each shift group | met: 0.477 ns at the slow corner over every sink (func, bist), 0.295 typical, 0.226 fast; shift groups 0.215 to 0.340 ns at slow; sign-off's clock skew figure 0.469 ns | clean-1, `make check-clocks` |
-| Static IR drop, func | <= 1.6% at the measured power (2% at 1.25 x) | 6.85 mV (0.57%) at 94.2 mW by sign-off; VDD 8.57 mV (0.71%) at 1.25 x 95.1 mW by `make check-ir-func` | clean-1 |
-| Static IR drop, shift | <= 2% at 1.25 x power | VDD 3.44 mV (0.29%), VSS 2.78 mV (0.23%) at 1.25 x 43.71 mW | clean-1, `make check-ir` |
-| TopMetal2 spacing | 5 um beside wide lines | pass, 32 wide TopMetal2 shapes, no pair closer than 5 um over 50 um | clean-1, `make check-tm2` |
-| BIST on the final netlist | passes | gate-level bench, all eight runs on the synthesised and final netlists, pass | clean-1 (`gatesim`) |
-| Routing | no overflow, no DRC | global route 0 overflow; 0 router markers after detailed routing and every ECO stage; sign-off DRC 0 (2,773 s; macros as the kit's black boxes, density not checked), LVS, antennas and routing pass | clean-1 |
-| Electrical | slew, capacitance, fanout within the Liberty limits | met in every mode and corner | clean-1 |
-| Coverage | 90% of lines and branches | 98.8% of lines, 96.9% of branches | clean-1 |
-| Mutants | 85% of 30, 70% of 20 in control logic | 29 of 30, 20 of 20 | clean-1 |
+| Outline, 3:2 at 53% | die and core 3:2, 53% | die 2,222.40 x 1,481.76 um (3,293,063 um2), core 2,188.80 x 1,459.08 um; 53.60% at the floorplan on this synthesis; 60.86% with the tree, repair and ECO cells at sign-off | clean-2 |
+| Frame work | <= 260 of 364 cycles | 254 (frame after a mic frame) | clean-2 (bench) |
+| Speaker latency | <= 160 cycles | 145 | clean-2 (bench) |
+| Canceller convergence | 20 dB within 2,515 periods (specification, section Step sizes) | 1,260 periods | clean-2 (bench) |
+| Scan chains | 16, within 5% | 16 chains of 424 or 425 flops (6,795 scan flops) | clean-2 |
+| Shift groups | >= 4, none over 25% | 6 groups of 975, 968, 968, 968, 1,447 and 1,469 flops; largest 21.6% (G5) | clean-2 |
+| Scan shift with staggered clocks | every chain | 16 of 16 chains pass, 5 lockup latches | clean-2, `make check-scan` |
+| Scan capture through the SRAM bypass | every macro input net | met on all four lanes: 182 of 200, 176 of 194, 176 of 192 and 179 of 196 forced pin nets observed; the other 18, 18, 16 and 17 are BIST data branches behind fan-out buffers, left to BIST | clean-2, `make check-capture` |
+| Hold buffers | < 8% of cell area | 3.56% (2,392 cells, 39,066 um2) | clean-2, `make check-hold` |
+| Core clock insertion | <= 3.0 ns | **missed**: 3.476 ns at the latest sink at the slow corner on the final extraction (func, bist; `u_sequencer.uwn_q[13]`), 2.345 typical, 1.714 fast; sign-off's mean arrival 2.926 ns (`clk_core`) and 3.239 ns (`hclk`) | clean-2, `make check-clocks` |
+| Clock skew | <= 0.6 ns, every sink, every mode, each shift group | **missed**: 1.029 ns at the slow corner over every sink (func, bist), 0.742 typical, 0.586 fast; shift groups at slow G0 0.238, G1 0.118, G2 0.462, G3 0.679, G4 0.642, G5 0.392 ns (G3 and G4 over); sign-off's clock skew figure 1.043 ns | clean-2, `make check-clocks` |
+| Clock slew | sign-off's clock slew limit | **missed**: 162.9 ps against 150 ps at the typical corner on one register clock pin | clean-2 |
+| Static IR drop, func | <= 1.6% at the measured power (2% at 1.25 x) | 6.35 mV (0.53%) at 94.9 mW by sign-off | clean-2 |
+| Static IR drop, shift | <= 2% at 1.25 x power | VDD 3.31 mV (0.28%), VSS 2.93 mV (0.24%) at 1.25 x 43.94 mW | clean-2, `make check-ir` |
+| TopMetal2 spacing | 5 um beside wide lines | pass, 32 wide TopMetal2 shapes, no pair closer than 5 um over 50 um | clean-2, `make check-tm2` |
+| BIST on the final netlist | passes | gate-level bench, all eight runs on the synthesised and final netlists, pass | clean-2 (`gatesim`) |
+| Routing | no overflow, no DRC | global route 0 overflow; 0 router markers after detailed routing and every ECO stage; sign-off DRC 0 (2,033 s; macros as the kit's black boxes, density not checked), LVS, antennas and routing pass | clean-2 |
+| Electrical | slew, capacitance, fanout within the Liberty limits | met in every mode and corner | clean-2 |
+| Coverage | 90% of lines and branches | 98.8% of lines, 96.9% of branches | clean-2 |
+| Mutants | 85% of 30, 70% of 20 in control logic | 29 of 30, 20 of 20 | clean-2 |
 
 ## Tests
 
@@ -70,7 +87,7 @@ the flow through global placement with its checks (`make ci-place`: constraints 
 nothing, unconstrained endpoints, illegal macros, unconnected supplies), the early
 constraint check `signoff run ... --early` on the placed database, and
 `scripts/check_floorplan.py`, which holds the placed design to the floorplan and scan
-targets, the 3:2 ratio of die and core among them. It took 14 minutes on 98b3122.
+targets, the 3:2 ratio of die and core among them. It took 13 minutes on 6d639a3.
 
 `make signoff` runs outside CI. It rebuilds every result from a clean checkout to the GDS
 and the hand-off views, runs the whole sign-off with `--record` (into `runs/signoff.csv`)
@@ -88,10 +105,12 @@ and then the project's own checks (`make checks`):
 
 All eight bench runs (`test=strobes`, `ahb`, `resets`, `testmode`, `workload`, `impulse`,
 `bist`, `canceller`) pass against the reference model bit for bit, also on the synthesised
-and final netlists. Together they take about 104 s, over the 40 s that sign-off suggests,
-because the canceller's convergence run alone takes about 45 s. The one surviving mutant (lane
-2's reset stage released one edge early while the sequencer is still in reset) is argued in
-run record mutants. A planted bridge between two data bits of one macro
+and final netlists. Together they took 82 s in clean-2's sign-off run, over the 40 s that
+sign-off suggests, because the canceller's convergence run alone takes about 45 s.
+`test=impulse` puts the control-filter sum just above and then just below a rounding boundary
+for 12 frames each, so that a lane sum off by 8 or more moves the speaker sample. The one
+surviving mutant (lane 2's reset stage released one edge early while the sequencer is still in
+reset) is argued in run record mutants. A planted bridge between two data bits of one macro
 (`tests/faults/bist_bridge.patch`) must make `test=bist` fail, and it does.
 
 ## Tools
@@ -120,10 +139,10 @@ installs the Debian packages it uses.
 does it all. Every stage keeps a hash of its inputs and is redone only when their content
 changes. The routed database goes through ECO rounds (`ECO_MODES`, by default functional,
 functional and capture) and a sizing stage before the final stage; `ECO_MODES=` (empty) skips
-both. At eight threads clean-1 took 5 minutes to placement, 13 for the clock tree, 35 for the
-two global-route sessions, 57 for detailed routing, 52 for the three ECO rounds, 26 for the
-sizing stage and 4 for the final stage, GDS and views, then 46 minutes for the sign-off run
-about 48 minutes for the sign-off run, most of it DRC (2,773 s), and 35 minutes for the project's checks.
+both. At eight threads clean-2 took 5 minutes to placement, 12 for the clock tree, 14 for the
+two global-route sessions, 53 for detailed routing, 71 for the three ECO rounds, 22 for the
+sizing stage and 4 for the final stage, GDS, views and mode constraints, then 35 minutes for the
+sign-off run, most of it DRC (2,033 s), and 27 minutes for the project's checks.
 
 ## Hand-off
 
@@ -139,7 +158,9 @@ into `build/handoff`. The integration notes (`doc/integration.rst`) describe eac
 
 Release 1.0 is commit 98b3122 with the clean build clean-1. It is **not signed off**: its
 sign-off run ends SIGNOFF OPEN on setup slack, and `signoff run ... --release` on the same
-build ends SIGNOFF FAIL on the same slack (30 checks pass). The hand-off folder of clean-1 holds:
+build ends SIGNOFF FAIL on the same slack (30 checks pass). Clean-2 is not a release, since its
+sign-off run fails, and no `--release` run or hand-off folder was made from it. The hand-off
+folder of clean-1 holds:
 
 | File | Contents | Bytes |
 |---|---|---|
@@ -154,21 +175,31 @@ build ends SIGNOFF FAIL on the same slack (30 checks pass). The hand-off folder 
 
 ## Open items
 
-- `make check-capture` fails on lane 0: `B_BIST_DIN[14]` and `B_BIST_DIN[15]` of the reference
-  bank sit behind hold delay cells on branches of a BIST background bit, so scan does not see
-  them. BIST writes and reads those pins, but the check counts only branches behind buffers
-  as left to BIST, and it stays as it is.
-- Setup slack, `signoff/pending`: -0.189 ns at the slow corner in func and bist on clean-1,
-  from lane 2 and 3 accumulators into the lane sum's first stage (`u_lane_sum.high_sum`,
-  `low_sum`) and on lane 0's `product_s6`. Three attempts in clean-1 took it from -1.373 ns
-  (run record clean-1). What is left needs the lane sum placed again next to its
-  accumulators, or its addition split over two stages in the RTL.
-- The global route's setup repair still strings rebuffer cells into chains (389 in clean-1);
-  the first ECO round takes them out, but the global route reads far worse than it is.
-- The ECO rounds judge the buffers that they insert without parasitics; the sizing stage now
-  repairs after them on the extracted wires.
-- The bench runs take about 104 s, over sign-off's suggested 40 s, because of the canceller's
-  convergence run.
+- Recovery on `hresetn`, `signoff/pending`: -0.880 ns at the slow corner in func and bist on
+  clean-2, at `u_hreset_core_sync` and the bus registers' reset pins. In capture mode the
+  tester may move `hresetn` at the scan clock edge, and hold repair put six
+  `sg13g2_dlygate4sd3_1` cells on the port for removal there (+0.062 ns at the fast corner
+  before the last one). The functional budget leaves 3.4 ns after the fabric's 9 ns and the
+  bus clock's mean arrival of 3.36 ns, and the six cells take 3.5 ns. Holding `hresetn` (and
+  `rst_core_n`) at 1 in capture by case analysis, or gating it in test mode as the sample
+  inputs are, would remove the conflict. Both change the specification's mode table.
+- Clock slew, `signoff/pending`: 162.9 ps against 150 ps at the typical corner on the clock pin
+  of `u_sequencer.coef_wr_addr[6]`, which sits 340 um from its leaf buffer. The first ECO
+  round's far-sink move did not take it, and no scripted ECO has moved it yet.
+- Clock insertion and skew, `make check-clocks`: 3.476 ns and 1.029 ns at the slow corner on
+  clean-2 (clean-1: 2.755 and 0.477 ns), shift groups G3 0.679 and G4 0.642 ns. The tree came out
+  about 0.35 ns longer than clean-1's at the tree stage (latest group register 3.233 ns against
+  2.896 ns by the placement estimate), which also raised the bus clock's mean arrival and with it
+  the `hresetn` arrival. The latest sink, `u_sequencer.uwn_q[13]`, sits 36 um from its leaf
+  buffer, so the extra delay lies above the leaves; it has not been traced yet. The tree stage
+  should fail when its own estimate is over the target.
+- The ECO rounds judge the buffers that they insert without parasitics, so the sizing stage
+  repairs after them on the extracted wires (-1.299 to -0.329 ns in clean-2).
+- The bench runs take about 82 s, over sign-off's suggested 40 s, because of the canceller's
+  convergence run. The boundary frames of `test=impulse` that put the sum just above a
+  rounding boundary reach only 2 and 5 of 12 frames with `+seed=2` and `+seed=4`, below their
+  own bar of 6, so that run fails with those seeds and passes with seed 1, the one that
+  sign-off uses.
 - Left alone: the scan-out buffer nets' names with brackets that the ECO rounds' extraction
   does not match (STA-1650; the final stage renames them), and `sta::max_fanout_violation_count`,
   which crashes OpenROAD and so stays out of the ECO report.
