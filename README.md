@@ -51,7 +51,7 @@ Figures come from clean-2 unless another run is named.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at slow, 1.08 V, 125 C, 5% OCV | WNS >= 0, four modes, three corners | **missed** in func and bist by the `hresetn` recovery paths: -0.880 ns at slow (64 endpoints, sign-off's TNS over them 14.54 ns); register to register +0.197 ns at slow; +1.848 typical, +2.432 fast; shift +0.024, capture +12.681 | clean-2 |
+| Setup at slow, 1.08 V, 125 C, 5% OCV | WNS >= 0, four modes, three corners | **missed** in func and bist by the `hresetn` recovery paths: -0.880 ns at slow (64 endpoints, sign-off's TNS over them 14.54 ns); register to register +0.197 ns at slow; +1.848 typical, +2.432 fast; shift +0.024 (under the +0.050 ns margin that closure asks for), capture +12.681 | clean-2 |
 | Hold and removal | >= 0 | met: func +0.264, +0.170, +0.091 ns (slow, typical, fast); bist, shift and capture +0.070 ns or more at fast | clean-2 |
 | Cells | about 31,000 (estimate; locked ceiling 62,000) | 58,783 from synthesis (sign-off's count), 55,181 logic cells after the floorplan, 12 macros | clean-2 |
 | Lane count | 4 or 5 | 4 (5 would be about 61,000 cells) | place-1 |
