@@ -468,6 +468,40 @@ architecture is reviewed the same way and added here.
        nothing once the resets were held at 1 in both scan modes (row 34).
      - The entry goes.
      - Run clean-3, sign-off on 5e84981: crossings pass.
+   * - 40
+     - moderate
+     - Found by tracing row 38 (run eco-swap): the sizing stage's
+       ``repair_timing`` swapped the inputs A1 and A2 of the readback word's
+       ``sg13g2_o21ai_1`` on parasitics extracted to the old pins, and read
+       ``u_sequencer.rb_data[30]`` at +0.06 ns or better; the same database
+       read afresh, and after routing, gives -0.152 ns with the flow's
+       Liberty (2.016 ns in the cell for 1.667 ns). This is the gap that row
+       38 calls unexplained.
+     - None landed. Repair without pin swaps and clones from the routed
+       database read better in the flow but worse at sign-off (+0.013 ns,
+       and one register output 0.3 fF over its capacitance limit), so the
+       swaps stay; the weak-driver buffering of row 38 covers the path.
+     - Run eco-swap; run clean-4, sign-off: setup +0.068 ns.
+   * - 41
+     - moderate
+     - Found in run eco-swap: the sizing stage stops when an output port
+       (``smp_spk_data[15]``, +0.44 ns) is among the endpoints within its
+       0.5 ns window, since it looks each endpoint up as a pin. Clean-4's
+       window held no port.
+     - A name without a slash is looked up as a port.
+     - Run eco-swap: the sizing stage ran through with the port in its
+       window. Clean-4 ran before the fix, with no port in the window.
+   * - 42
+     - minor
+     - Found in run eco-swap: the flow and the project's checks read the
+       kit's standard-cell Liberty (revision 0.1.4), sign-off the flow
+       platform's copy (revision 0.1.3). On clean-3's final database with
+       sign-off's parasitics the kit's revision reads the worst setup path
+       at -0.077 ns against +0.068 ns, and the worst fast hold at +0.061 ns
+       against +0.079 ns.
+     - None: the flow repairs against the more pessimistic revision on both
+       worst paths. Listed as open.
+     - Run eco-swap.
 
 The review also worked through these items and found them sound. The frame
 budget was 252 of 260 cycles and the latency about 144 of 160 cycles, and the

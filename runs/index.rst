@@ -252,3 +252,21 @@ has run.
      - DRC 0, LVS pass
      - 1,086,399 (sign-off)
      - :doc:`clean-3`
+   * - clean-4 (23:17 to 03:04), one ``make signoff`` on 13faaa8 at eight threads from a clean checkout into an empty build folder; ``--release`` run and hand-off on the same build
+     - sign-off, SIGNOFF PASS; ``--release`` SIGNOFF PASS
+     - +0.068 (sign-off, slow, func and bist)
+     - 0
+     - +0.079 (func, shift and capture, fast)
+     - 0
+     - DRC 0, LVS pass
+     - 1,086,399 (sign-off)
+     - :doc:`clean-4`
+   * - eco-swap (dev2 and a copy of it), trace of clean-3's first setup miss, and ECO rounds and sizing without pin swaps from the routed database at four threads
+     - sign-off timing only, SIGNOFF FAIL (electrical)
+     - +0.013 (sign-off, slow, func and bist)
+     - 0
+     - +0.078 (fast)
+     - 0
+     - not run
+     - not recorded
+     - :doc:`eco-swap`

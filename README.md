@@ -15,57 +15,54 @@ in 16 chains over six staggered shift groups and memory BIST over all twelve mac
 
 ![routed design](runs/final.png)
 
-The routed design of the clean build clean-3: the four macro rows (reference, coefficient and
+The routed design of the clean build clean-4: the four macro rows (reference, coefficient and
 filtered bank of each lane) flush with the east edge, the two logic bands between them with
 their Metal5 traffic, and the west column with the sequencer, sample path, bus slave and BIST.
 
 ## Status
 
-The design is **signed off** by the installed `signoff` command on the clean build clean-3 (run
-record clean-3): `make signoff` at the Makefile's eight threads, from a clean checkout into an empty
-build folder, ends **SIGNOFF PASS** (30 checks pass; frozen, rebuilt, levels and record do not
-apply), and `make checks` passes. The pending list is empty.
+The design is **signed off** by the installed `signoff` command on the clean build clean-4 (run
+record clean-4): one `make signoff` on commit 13faaa8, from a clean checkout into an empty build
+folder, at the Makefile's default of eight threads, from 23:17 to 03:04. Its sign-off run
+(`--record`) ends **SIGNOFF PASS** (30 checks pass; frozen, rebuilt, levels and record do not
+apply), and `make checks` passes. `signoff run ... --release` on the same build ends **SIGNOFF
+PASS** (31 checks pass, record among them). The pending list is empty. This is release 1.1.
 
-Clean-3 is a resumed build, not one commit from end to end. Its flow up to the ECO rounds ran on
-e9f7fde. Its first sign-off run failed setup by 0.094 ns on the coefficient readback word and the
-crossings check on a stale entry, and was stopped. The fixes went into 5e84981, the checkout was
-brought forward, and make redid the sizing stage onward, so the sizing stage, the final stage, the
-sign-off run (21:41 to 22:20) and the project's checks (22:20 to 22:52) ran on 5e84981. The stages before the sizing
-stage have the same inputs at both commits. A single `make signoff` on one commit from an empty
-build folder has therefore still not been shown to pass.
+Clean-4 repeats clean-3 byte for byte (the flow's reports, the final DEF and the layout picture),
+and every sign-off figure but the bench's run time is clean-3's. Clean-3 had been resumed at the
+sizing stage on a later commit; clean-4 shows the same result from one commit end to end.
 
-Against clean-2, the `hresetn` recovery miss is gone (both resets are held at 1 in capture), the
-clock tree meets its targets on the extraction (run record tree-2 traces the causes), and the worst
-setup slack is +0.068 ns at the slow corner.
+The figures below come from clean-4 (commit 13faaa8) unless another run is named. Commits after
+13faaa8 change the sizing stage's lookup of a port endpoint (run record eco-swap; clean-4's
+sizing window held no port, so its result is unchanged) and the documents.
 
-Figures come from clean-3 unless another run is named.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at slow, 1.08 V, 125 C, 5% OCV | WNS >= 0, four modes, three corners | met: func and bist +0.068 ns at slow (`u_mbist.done_q` to `u_sequencer.u_sum[9]`), +1.799 typical, +2.493 fast; shift +0.176, +3.143, +4.804; capture +15.176, +17.485, +17.990 | clean-3 |
-| Hold and removal | >= 0 | met: func +0.276, +0.151, +0.079 ns (slow, typical, fast); bist +0.254, +0.139, +0.084; shift and capture +0.254, +0.139, +0.079 | clean-3 |
-| Cells | about 31,000 (estimate; locked ceiling 62,000) | 58,783 from synthesis (sign-off's count), 55,181 logic cells after the floorplan, 12 macros | clean-3 |
+| Setup at slow, 1.08 V, 125 C, 5% OCV | WNS >= 0, four modes, three corners | met: func and bist +0.068 ns at slow (`u_mbist.done_q` to `u_sequencer.u_sum[9]`), +1.799 typical, +2.493 fast; shift +0.176, +3.143, +4.804; capture +15.176, +17.485, +17.990 | clean-4 |
+| Hold and removal | >= 0 | met: func +0.276, +0.151, +0.079 ns (slow, typical, fast); bist +0.254, +0.139, +0.084; shift and capture +0.254, +0.139, +0.079 | clean-4 |
+| Cells | about 31,000 (estimate; locked ceiling 62,000) | 58,783 from synthesis (sign-off's count), 55,181 logic cells after the floorplan, 12 macros | clean-4 |
 | Lane count | 4 or 5 | 4 (5 would be about 61,000 cells) | place-1 |
-| Outline, 3:2 at 53% | die and core 3:2, 53% | die 2,222.40 x 1,481.76 um (3,293,063 um2), core 2,188.80 x 1,459.08 um; 53.60% at the floorplan on this synthesis; 60.48% with the tree, repair and ECO cells at sign-off | clean-3 |
-| Frame work | <= 260 of 364 cycles | 254 (frame after a mic frame) | clean-3 (bench) |
-| Speaker latency | <= 160 cycles | 145 | clean-3 (bench) |
-| Canceller convergence | 20 dB within 2,515 periods (specification, section Step sizes) | 1,260 periods | clean-3 (bench) |
-| Scan chains | 16, within 5% | 16 chains of 424 or 425 flops (6,795 scan flops) | clean-3 |
-| Shift groups | >= 4, none over 25% | 6 groups of 975, 968, 968, 968, 1,447 and 1,469 flops; largest 21.6% (G5) | clean-3 |
-| Scan shift with staggered clocks | every chain | 16 of 16 chains pass, 5 lockup latches | clean-3, `make check-scan` |
-| Scan capture through the SRAM bypass | every macro input net | met on all four lanes: 182 of 200, 176 of 194, 179 of 194 and 180 of 196 forced pin nets observed; the other 18, 18, 15 and 16 are BIST data branches behind fan-out buffers, left to BIST | clean-3, `make check-capture` |
-| Hold buffers | < 8% of cell area | 2.80% (1,861 cells, 30,389 um2) | clean-3, `make check-hold` |
-| Core clock insertion | <= 3.0 ns | met: 2.594 ns at the latest sink at the slow corner on the final extraction (func, bist), 1.673 typical, 1.172 fast; sign-off's mean arrival 2.475 ns (`clk_core`) and 2.683 ns (`hclk`) | clean-3, `make check-clocks` |
-| Clock skew | <= 0.6 ns, every sink, every mode, each shift group | met: 0.383 ns at the slow corner over every sink (func, bist), 0.247 typical, 0.182 fast; shift groups at slow G0 0.219, G1 0.090, G2 0.244, G3 0.250, G4 0.184, G5 0.176 ns | clean-3, `make check-clocks` |
-| Clock slew | sign-off's clock slew limit (150 ps at typical) | met: 125.5 ps at the worst clock pin; sign-off's clock skew figure 0.432 ns, port skew 0.179 ns | clean-3 |
-| Static IR drop, func | <= 1.6% at the measured power (2% at 1.25 x) | 6.30 mV (0.52%) at 93.9 mW by sign-off | clean-3 |
-| Static IR drop, shift | <= 2% at 1.25 x power | VDD 3.30 mV (0.28%), VSS 2.90 mV (0.24%) at 1.25 x 43.46 mW | clean-3, `make check-ir` |
-| TopMetal2 spacing | 5 um beside wide lines | pass, 32 wide TopMetal2 shapes, no pair closer than 5 um over 50 um | clean-3, `make check-tm2` |
-| BIST on the final netlist | passes | gate-level bench, all runs on the synthesised and final netlists, pass | clean-3 (`gatesim`) |
-| Routing | no overflow, no DRC | global route 0 overflow; 0 router markers after detailed routing and every ECO stage; sign-off DRC 0 (2,459 s; macros as the kit's black boxes, density not checked), LVS, antennas and routing pass | clean-3 |
-| Electrical | slew, capacitance, fanout within the Liberty limits | met in every mode and corner | clean-3 |
-| Coverage | 90% of lines and branches | 98.8% of lines, 96.9% of branches | clean-3 |
-| Mutants | 85% of 30, 70% of 20 in control logic | 29 of 30, 20 of 20 | clean-3 |
+| Outline, 3:2 at 53% | die and core 3:2, 53% | die 2,222.40 x 1,481.76 um (3,293,063 um2), core 2,188.80 x 1,459.08 um; 53.60% at the floorplan on this synthesis; 60.48% with the tree, repair and ECO cells at sign-off | clean-4 |
+| Frame work | <= 260 of 364 cycles | 254 (frame after a mic frame) | clean-4 (bench) |
+| Speaker latency | <= 160 cycles | 145 | clean-4 (bench) |
+| Canceller convergence | 20 dB within 2,515 periods (specification, section Step sizes) | 1,260 periods | clean-4 (bench) |
+| Scan chains | 16, within 5% | 16 chains of 424 or 425 flops (6,795 scan flops) | clean-4 |
+| Shift groups | >= 4, none over 25% | 6 groups of 975, 968, 968, 968, 1,447 and 1,469 flops; largest 21.6% (G5) | clean-4 |
+| Scan shift with staggered clocks | every chain | 16 of 16 chains pass, 5 lockup latches | clean-4, `make check-scan` |
+| Scan capture through the SRAM bypass | every macro input net | met on all four lanes: 182 of 200, 176 of 194, 179 of 194 and 180 of 196 forced pin nets observed; the other 18, 18, 15 and 16 are BIST data branches behind fan-out buffers, left to BIST | clean-4, `make check-capture` |
+| Hold buffers | < 8% of cell area | 2.80% (1,861 cells, 30,389 um2) | clean-4, `make check-hold` |
+| Core clock insertion | <= 3.0 ns | met: 2.594 ns at the latest sink at the slow corner on the final extraction (func, bist), 1.673 typical, 1.172 fast; sign-off's mean arrival 2.475 ns (`clk_core`) and 2.683 ns (`hclk`) | clean-4, `make check-clocks` |
+| Clock skew | <= 0.6 ns, every sink, every mode, each shift group | met: 0.383 ns at the slow corner over every sink (func, bist), 0.247 typical, 0.182 fast; shift groups at slow G0 0.219, G1 0.090, G2 0.244, G3 0.250, G4 0.184, G5 0.176 ns | clean-4, `make check-clocks` |
+| Clock slew | sign-off's clock slew limit (150 ps at typical) | met: 125.5 ps at the worst clock pin; sign-off's clock skew figure 0.432 ns, port skew 0.179 ns | clean-4 |
+| Static IR drop, func | <= 1.6% at the measured power (2% at 1.25 x) | 6.30 mV (0.52%) at 93.9 mW by sign-off | clean-4 |
+| Static IR drop, shift | <= 2% at 1.25 x power | VDD 3.30 mV (0.28%), VSS 2.90 mV (0.24%) at 1.25 x 43.46 mW | clean-4, `make check-ir` |
+| TopMetal2 spacing | 5 um beside wide lines | pass, 32 wide TopMetal2 shapes, no pair closer than 5 um over 50 um | clean-4, `make check-tm2` |
+| BIST on the final netlist | passes | gate-level bench, all runs on the synthesised and final netlists, pass | clean-4 (`gatesim`) |
+| Routing | no overflow, no DRC | global route 0 overflow; 0 router markers after detailed routing and every ECO stage; sign-off DRC 0 (2,637 s; macros as the kit's black boxes, density not checked), LVS, antennas and routing pass | clean-4 |
+| Electrical | slew, capacitance, fanout within the Liberty limits | met in every mode and corner | clean-4 |
+| Coverage | 90% of lines and branches | 98.8% of lines, 96.9% of branches | clean-4 |
+| Mutants | 85% of 30, 70% of 20 in control logic | 29 of 30, 20 of 20 | clean-4 |
 
 ## Tests
 
@@ -96,7 +93,7 @@ and then the project's own checks (`make checks`):
 
 All eight bench runs (`test=strobes`, `ahb`, `resets`, `testmode`, `workload`, `impulse`,
 `bist`, `canceller`) pass against the reference model bit for bit, also on the synthesised
-and final netlists. Together they took 111 s in clean-3's sign-off run (77 s when run alone), over
+and final netlists. Together they took 65 s in clean-4's sign-off run (111 s in clean-3's, beside other runs), over
 the 40 s that sign-off suggests, because the canceller's convergence run alone takes about 49 s.
 `test=impulse` puts the control-filter sum just above and then just below a rounding boundary
 for 12 frames each, so that a lane sum off by 8 or more moves the speaker sample. The one
@@ -130,14 +127,15 @@ installs the Debian packages it uses.
 does it all. Every stage keeps a hash of its inputs and is redone only when their content
 changes. The routed database goes through ECO rounds (`ECO_MODES`, by default functional,
 functional and capture) and a sizing stage before the final stage; `ECO_MODES=` (empty) skips
-both. At eight threads clean-3 took 6 minutes to placement, 12 for the clock tree, 28 for the
-two global-route sessions, 54 for detailed routing, 47 for the three ECO rounds, 24 for the
-sizing stage and 4 for the final stage, GDS, views and mode constraints, then 39 minutes for the
-sign-off run, most of it DRC (2,459 s), and 32 minutes for the project's checks.
+both. At eight threads clean-4 took 4 minutes to placement, 9 for the clock tree, 24 for the
+two global-route sessions, 47 for detailed routing, 43 for the three ECO rounds, 22 for the
+sizing stage and 3 for the final stage, GDS, views and mode constraints (2 hours 32 minutes
+to the GDS), then 45 minutes for the sign-off run, most of it DRC (2,637 s), and 30 minutes for
+the project's checks: 3 hours 47 minutes in all.
 
 ## Hand-off
 
-`make handoff HANDOFF_RUN=clean-1 HANDOFF_COMMIT=98b3122` collects, from the final database
+`make handoff HANDOFF_RUN=clean-4 HANDOFF_COMMIT=13faaa8` collects, from the final database
 of the build, the GDS, the abstract LEF, Liberty models at the slow and fast corners, the
 netlist without fill cells, the SPEF, one standalone SDC for each mode, the pin order file,
 a pin table read from the layout (`scripts/pin_table.tcl`), and both IR reports at 1.25 times
@@ -145,41 +143,51 @@ their measured power (`check-ir-func` for the functional workload, on the activi
 sign-off run recorded, and `check-ir` for the shift workload), with a generated manifest,
 into `build/handoff`. The integration notes (`doc/integration.rst`) describe each item.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 98b3122 with the clean build clean-1. It is **not signed off**: its
-sign-off run ends SIGNOFF OPEN on setup slack, and `signoff run ... --release` on the same
-build ends SIGNOFF FAIL on the same slack (30 checks pass). Clean-2 is not a release, since its
-sign-off run fails, and no `--release` run or hand-off folder was made from it. The hand-off
-folder of clean-1 holds:
+Release 1.1 is commit 13faaa8 with the clean build clean-4, and it is **signed off**: the
+recorded sign-off run and `signoff run signoff/windflower_anc.toml --release` (02:39 to 02:57,
+into its own folder) both end SIGNOFF PASS, and `make checks` passes. `make handoff
+HANDOFF_RUN=clean-4 HANDOFF_COMMIT=13faaa8` (HANDOFF PASS, 14 files) collected:
 
 | File | Contents | Bytes |
 |---|---|---|
-| `windflower_anc.gds` | layout | 78,520,070 |
-| `windflower_anc.lef` | abstract | 381,336 |
-| `windflower_anc.v` | netlist without fill cells | 8,640,361 |
-| `windflower_anc.spef` | parasitics | 66,790,958 |
-| `windflower_anc_slow.lib`, `_fast.lib` | timing models, slow and fast | 178,843, 178,844 |
-| `windflower_anc_{func,shift,capture,bist}.sdc` | standalone constraints by mode | 1,310,407, 992,898, 78,622, 1,310,287 |
+| `windflower_anc.gds` | layout | 77,903,856 |
+| `windflower_anc.lef` | abstract | 392,663 |
+| `windflower_anc.v` | netlist without fill cells | 8,698,846 |
+| `windflower_anc.spef` | parasitics (nominal) | 66,449,994 |
+| `windflower_anc_slow.lib`, `_fast.lib` | timing models, slow and fast | 178,848, 178,849 |
+| `windflower_anc_{func,shift,capture,bist}.sdc` | standalone constraints by mode | 1,307,517, 997,634, 78,329, 1,307,397 |
 | `windflower_anc_pin_order.cfg`, `_pins.csv` | pin order and pin table | 1,055, 12,259 |
-| `windflower_anc_ir_func.txt`, `_ir_shift.txt` | IR reports at 1.25 times power | 1,413, 1,122 |
+| `windflower_anc_ir_func.txt`, `_ir_shift.txt` | IR reports at 1.25 times power (func: VDD 7.89 mV, VSS 7.10 mV; shift: VDD 3.30 mV, VSS 2.90 mV) | 1,384, 1,085 |
+
+Release 1.0 (commit 98b3122, clean build clean-1) was not signed off: its sign-off run ended
+SIGNOFF OPEN and its `--release` run SIGNOFF FAIL on setup slack.
 
 ## Open items
 
-- One `make signoff` on one commit from an empty build folder has not yet passed: clean-3 was
-  resumed at the sizing stage on 5e84981 after its first sign-off run on e9f7fde failed. A clean
-  build of 5e84981 or later takes about 3.7 hours at eight threads (clean-3's stages).
 - With the resets held at 1 in capture, scan does not test the reset nets or the
   synchronizer bypass in test mode.
-- The sizing stage's extraction read the readback path at least 0.19 ns faster than sign-off on
-  clean-3, which is why its weak-driver rule looks 0.5 ns deep. The cause of the gap (the capture
-  session's changes, the last routing, or the extraction itself) has not been traced.
+- The sizing stage's `repair_timing` swaps gate inputs on parasitics that were extracted to
+  the old pins, and does not see a swap that slows a path. On clean-3's first database it moved
+  the readback word's late net from A1 to A2 of an `sg13g2_o21ai_1` and took
+  `u_sequencer.rb_data[30]` from +0.152 to -0.152 ns (run record eco-swap); that build then failed
+  sign-off by 0.094 ns until the weak-driver buffering of 5e84981. Repair without pin swaps and
+  clones was tried on clean-4's routed database: the flow's readings improved, but sign-off read
+  +0.013 ns and one register output 0.3 fF over its capacitance limit, so the swaps stay.
+- The flow and the project's checks read the kit's standard-cell Liberty (revision 0.1.4);
+  sign-off reads the flow platform's copy (revision 0.1.3). On clean-3's final database with
+  sign-off's parasitics the kit's revision reads the worst setup path 0.145 ns slower and the worst
+  fast hold 0.018 ns tighter, so the flow repairs against the more pessimistic library there
+  (run record eco-swap); the two have not been compared path by path.
+- The hand-off timing models and `make check-clocks` use the nominal extraction at every corner;
+  sign-off takes its capacitance times 1.12 at slow and 0.88 at fast.
 - The ECO rounds judge the buffers that they insert without parasitics, so the sizing stage
-  repairs after them on the extracted wires (clean-3: -0.185 ns before sizing).
-- The bench runs take 77 to 90 s, over sign-off's suggested 40 s. The canceller's convergence
-  run takes about 49 s of it and BIST about 14 s. Since c50ac56 the boundary frames of
-  `test=impulse` hit 12 of 12 with `+seed=1` to `+seed=8` (before, 2 to 10 of 12 above the
-  boundary, so the run failed with seeds 2, 4, 5 and 8).
+  repairs after them on the extracted wires (clean-4: -0.185 ns before sizing).
+- The bench runs take 65 to 111 s, over sign-off's suggested 40 s. The canceller's convergence
+  run takes about 49 s of it and BIST about 14 s.
+- Global route takes 24 to 28 minutes (clean-3, clean-4) against 14 on clean-2; the cause is not
+  traced.
 - Left alone: the scan-out buffer nets' names with brackets that the ECO rounds' extraction
   does not match (STA-1650; the final stage renames them), and `sta::max_fanout_violation_count`,
   which crashes OpenROAD and so stays out of the ECO report.
