@@ -232,7 +232,13 @@ if {$mode in {func bist}} {
     set done [dict create]
     foreach endpoint $endpoints {
         lassign $endpoint name slack
-        set path [lindex [find_timing_paths -to [get_pins $name] -path_delay max -corner slow] 0]
+        # An endpoint without a slash is an output port (smp_spk_data[15] on the run eco-swap)
+        if {[string first / $name] < 0} {
+            set end_object [get_ports $name]
+        } else {
+            set end_object [get_pins $name]
+        }
+        set path [lindex [find_timing_paths -to $end_object -path_delay max -corner slow] 0]
         set nets {}
         if {$path ne ""} {
             foreach point [get_property $path points] {
