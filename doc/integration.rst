@@ -368,12 +368,14 @@ to output and hid hold misses at the chip level. The models cover the
 functional mode only, so scan and BIST timing at the chip level needs the
 netlist, the SPEF and the mode's SDC.
 
-The models and the SPEF come from the nominal extraction at both corners.
-Sign-off times the block with that extraction's capacitance times 1.12 at the
-slow corner and 0.88 at the fast one, so chip-level timing on these models
-reads the block's wires at nominal capacitance; on the block's own worst setup
-path that was 0.33 ns faster than sign-off's reading (+0.400 against +0.068 ns
-on the same Liberty, run record eco-swap).
+Each model is written on an extraction of its own corner, as sign-off takes
+it: the rules' capacitance times 1.12 at the slow corner and 0.88 at the fast
+one. On clean-4's final database this moves the slow model's clock-to-output
+arcs by +0.060 to +0.315 ns and the fast model's by -0.124 to -0.024 ns
+against models written on the nominal extraction, which release 1.1's
+hand-off folder still holds (it was built on 13faaa8). The hand-off SPEF is the
+nominal extraction; timing the block from it at chip level needs the same
+factors.
 
 Each SDC is written by OpenSTA from the mode's constraint file, with the
 parasitics read first, so that the reference registers of the port budgets

@@ -34,7 +34,8 @@ sizing stage on a later commit; clean-4 shows the same result from one commit en
 
 The figures below come from clean-4 (commit 13faaa8) unless another run is named. Commits after
 13faaa8 change the sizing stage's lookup of a port endpoint (run record eco-swap; clean-4's
-sizing window held no port, so its result is unchanged) and the documents.
+sizing window held no port, so its result is unchanged), write the timing views on an extraction
+of their own corner (the views stage only; nothing that sign-off reads), and the documents.
 
 
 | Target (specification) | Limit | Measured | Run |
@@ -180,8 +181,11 @@ SIGNOFF OPEN and its `--release` run SIGNOFF FAIL on setup slack.
   sign-off's parasitics the kit's revision reads the worst setup path 0.145 ns slower and the worst
   fast hold 0.018 ns tighter, so the flow repairs against the more pessimistic library there
   (run record eco-swap); the two have not been compared path by path.
-- The hand-off timing models and `make check-clocks` use the nominal extraction at every corner;
-  sign-off takes its capacitance times 1.12 at slow and 0.88 at fast.
+- `make check-clocks` uses the nominal extraction at every corner; sign-off takes its
+  capacitance times 1.12 at slow and 0.88 at fast. Release 1.1's timing models were written on the
+  nominal extraction too; since the commit after its records, each model is written on its
+  corner's extraction (on clean-4's database: slow clock-to-output +0.060 to +0.315 ns, fast
+  -0.124 to -0.024 ns), but no clean build has run with it yet.
 - The ECO rounds judge the buffers that they insert without parasitics, so the sizing stage
   repairs after them on the extracted wires (clean-4: -0.185 ns before sizing).
 - The bench runs take 65 to 111 s, over sign-off's suggested 40 s. The canceller's convergence
