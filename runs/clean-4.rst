@@ -90,6 +90,26 @@ The project's checks
    * - ``check-ir``
      - IR-SHIFT PASS: VDD 3.30 mV (0.275%), VSS 2.90 mV (0.242%) at 1.25 times 43.46 mW
 
+Clocks at the slow corner's RC
+------------------------------
+
+``make check-clocks`` reads the flow's nominal extraction at every corner. Run once by hand on
+clean-4's final database, with ``CLOCK_SPEF`` set to a copy of that extraction whose capacitance
+unit is 1.12 pF (the factor that sign-off takes at the slow corner), ``CLOCK_CORNERS=slow`` and
+``CLOCK_MODES="func shift"``, ``scripts/clock_report.tcl`` gives::
+
+    clock slow  func    clk_core    6300     2.653   0.392     0.392   4315     0.239  ok
+    clock slow  func    hclk         548     2.735   0.160     0.160    429     0.122  ok
+    clock slow  shift   G0           988     2.433   0.228     0.228    579     0.239  ok
+    clock slow  shift   G1           981     2.448   0.102     0.102    553     0.165  ok
+    clock slow  shift   G2           981     2.530   0.255     0.255    591     0.218  ok
+    clock slow  shift   G3           981     2.533   0.258     0.258    595     0.211  ok
+    clock slow  shift   G4          1448     2.585   0.192     0.192   1213     0.167  ok
+    clock slow  shift   G5          1469     2.616   0.181     0.181   1261     0.142  ok
+
+``clk_core`` insertion is 2.653 ns (nominal 2.594) and skew 0.392 ns (nominal 0.383), within 3.0
+and 0.6 ns.
+
 ``signoff run ... --release``
 -----------------------------
 

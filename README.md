@@ -182,7 +182,9 @@ SIGNOFF OPEN and its `--release` run SIGNOFF FAIL on setup slack.
   fast hold 0.018 ns tighter, so the flow repairs against the more pessimistic library there
   (run record eco-swap); the two have not been compared path by path.
 - `make check-clocks` uses the nominal extraction at every corner; sign-off takes its
-  capacitance times 1.12 at slow and 0.88 at fast. Release 1.1's timing models were written on the
+  capacitance times 1.12 at slow and 0.88 at fast. Read by hand with the factor 1.12 on clean-4
+  (run record clean-4), `clk_core` insertion is 2.653 ns and skew 0.392 ns at the slow corner, and
+  the shift groups 0.102 to 0.258 ns, all within the limits. Release 1.1's timing models were written on the
   nominal extraction too; since the commit after its records, each model is written on its
   corner's extraction (on clean-4's database: slow clock-to-output +0.060 to +0.315 ns, fast
   -0.124 to -0.024 ns), but no clean build has run with it yet.
