@@ -90,13 +90,14 @@ The project's checks
    * - ``check-ir``
      - IR-SHIFT PASS: VDD 3.30 mV (0.275%), VSS 2.90 mV (0.242%) at 1.25 times 43.46 mW
 
-Clocks at the slow corner's RC
-------------------------------
+Clocks at the corners' RC
+-------------------------
 
-``make check-clocks`` reads the flow's nominal extraction at every corner. Run once by hand on
-clean-4's final database, with ``CLOCK_SPEF`` set to a copy of that extraction whose capacitance
-unit is 1.12 pF (the factor that sign-off takes at the slow corner), ``CLOCK_CORNERS=slow`` and
-``CLOCK_MODES="func shift"``, ``scripts/clock_report.tcl`` gives::
+Clean-4's own ``make check-clocks`` read the flow's nominal extraction at every corner (the
+figures in the table above). Run once by hand first, with ``CLOCK_SPEF`` set to a copy of that
+extraction whose capacitance unit is 1.12 pF, and then, once ``scripts/clock_report.tcl`` took the
+factor itself (1.12 at slow, 0.88 at fast, 1.0 at typical, as sign-off does), as ``make
+check-clocks`` on a copy of clean-4's build (10 minutes, CLOCK PASS), it gives at the slow corner::
 
     clock slow  func    clk_core    6300     2.653   0.392     0.392   4315     0.239  ok
     clock slow  func    hclk         548     2.735   0.160     0.160    429     0.122  ok
@@ -107,8 +108,10 @@ unit is 1.12 pF (the factor that sign-off takes at the slow corner), ``CLOCK_COR
     clock slow  shift   G4          1448     2.585   0.192     0.192   1213     0.167  ok
     clock slow  shift   G5          1469     2.616   0.181     0.181   1261     0.142  ok
 
-``clk_core`` insertion is 2.653 ns (nominal 2.594) and skew 0.392 ns (nominal 0.383), within 3.0
-and 0.6 ns.
+and at the fast corner ``clk_core`` 1.143 and 0.174 ns, shift groups 0.054 to 0.132 ns; the typical
+corner is unchanged (1.673 and 0.247 ns). ``clk_core`` insertion is 2.653 ns (nominal 2.594) and
+skew 0.392 ns (nominal 0.383), within 3.0 and 0.6 ns. Given the copy with 1.12 already in its
+header, the changed script stops with CLOCK FAIL (no line ``*C_UNIT 1 PF`` to scale).
 
 ``signoff run ... --release``
 -----------------------------

@@ -3,7 +3,8 @@
 # openroad -exit scripts/clock_report.tcl, with CLOCK_ODB and CLOCK_REPORT set. The first session
 # starts one session for each corner and mode, because a session that holds several corners mixes
 # their clock latencies. CLOCK_SPEF, when set, gives the parasitics: the flow's final extraction, at
-# nominal capacitance, is read at every corner. Without it the wires are placement estimates.
+# nominal capacitance, is read with its capacitance times 1.12 at the slow corner, 0.88 at the fast one
+# and 1.0 at the typical one. Without it the wires are placement estimates.
 
 set script [file normalize [info script]]
 set root [file dirname [file dirname $script]]
@@ -110,9 +111,25 @@ proc set_max_transition {args} {
     }
     uplevel 1 [list sdc_set_max_transition {*}$args]
 }
+# The extraction is nominal. Its capacitance is taken times 1.12 at the slow corner and 0.88 at the fast
+# one, as sign-off takes it, by a copy whose capacitance unit carries the factor.
 set spef [env_or CLOCK_SPEF {}]
 if {$spef ne ""} {
-    read_spef $spef
+    set factor [dict get {slow 1.12 fast 0.88 typ 1.0} $corner]
+    set source [open $spef]
+    set text [read $source]
+    close $source
+    if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $factor PF" text] != 1} {
+        puts "miss $corner $mode: $spef has no line '*C_UNIT 1 PF' to scale"
+        exit 1
+    }
+    set scaled [file join [env_or TMPDIR /tmp] clock_report_[pid].spef]
+    set target [open $scaled w]
+    puts -nonewline $target $text
+    close $target
+    unset text
+    read_spef $scaled
+    file delete $scaled
 }
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1

@@ -53,8 +53,8 @@ of their own corner (the views stage only; nothing that sign-off reads), and the
 | Scan shift with staggered clocks | every chain | 16 of 16 chains pass, 5 lockup latches | clean-4, `make check-scan` |
 | Scan capture through the SRAM bypass | every macro input net | met on all four lanes: 182 of 200, 176 of 194, 179 of 194 and 180 of 196 forced pin nets observed; the other 18, 18, 15 and 16 are BIST data branches behind fan-out buffers, left to BIST | clean-4, `make check-capture` |
 | Hold buffers | < 8% of cell area | 2.80% (1,861 cells, 30,389 um2) | clean-4, `make check-hold` |
-| Core clock insertion | <= 3.0 ns | met: 2.594 ns at the latest sink at the slow corner on the final extraction (func, bist), 1.673 typical, 1.172 fast; sign-off's mean arrival 2.475 ns (`clk_core`) and 2.683 ns (`hclk`) | clean-4, `make check-clocks` |
-| Clock skew | <= 0.6 ns, every sink, every mode, each shift group | met: 0.383 ns at the slow corner over every sink (func, bist), 0.247 typical, 0.182 fast; shift groups at slow G0 0.219, G1 0.090, G2 0.244, G3 0.250, G4 0.184, G5 0.176 ns | clean-4, `make check-clocks` |
+| Core clock insertion | <= 3.0 ns | met: 2.653 ns at the latest sink at the slow corner (capacitance times 1.12), func and bist; 1.673 typical, 1.143 fast (times 0.88); sign-off's mean arrival 2.475 ns (`clk_core`) and 2.683 ns (`hclk`) | clean-4, `make check-clocks` at corner RC (run record clean-4) |
+| Clock skew | <= 0.6 ns, every sink, every mode, each shift group | met: 0.392 ns at the slow corner over every sink (func, bist), 0.247 typical, 0.174 fast; shift groups at slow G0 0.228, G1 0.102, G2 0.255, G3 0.258, G4 0.192, G5 0.181 ns | clean-4, `make check-clocks` at corner RC (run record clean-4) |
 | Clock slew | sign-off's clock slew limit (150 ps at typical) | met: 125.5 ps at the worst clock pin; sign-off's clock skew figure 0.432 ns, port skew 0.179 ns | clean-4 |
 | Static IR drop, func | <= 1.6% at the measured power (2% at 1.25 x) | 6.30 mV (0.52%) at 93.9 mW by sign-off | clean-4 |
 | Static IR drop, shift | <= 2% at 1.25 x power | VDD 3.30 mV (0.28%), VSS 2.90 mV (0.24%) at 1.25 x 43.46 mW | clean-4, `make check-ir` |
@@ -87,7 +87,7 @@ and then the project's own checks (`make checks`):
 | scan shift | `check-scan` | shifts through all 16 chains of the final netlist with staggered clocks, and writes the shift-mode activity |
 | scan capture | `check-capture` | loads the chains, pulses one lane's group clock, unloads, and shows that each macro input net of the lane is seen through its wrapper's bypass |
 | four-state reset | `check-x` | Icarus simulation in which no control output is unknown after reset |
-| clocks | `check-clocks` | insertion, skew and tree slew at every corner and mode, every sink counted |
+| clocks | `check-clocks` | insertion, skew and tree slew at every corner and mode, every sink counted, on the final extraction with the capacitance times 1.12 at slow and 0.88 at fast |
 | hold share | `check-hold` | hold-repair cells as a share of the cell area |
 | TopMetal2 spacing | `check-tm2` | 5 um beside TopMetal2 lines wider than 5 um that run side by side for over 50 um, on the GDS |
 | shift IR drop | `check-ir` | static drop of the shift workload at the chip's taps, at 1.25 times its power |
@@ -181,13 +181,13 @@ SIGNOFF OPEN and its `--release` run SIGNOFF FAIL on setup slack.
   sign-off's parasitics the kit's revision reads the worst setup path 0.145 ns slower and the worst
   fast hold 0.018 ns tighter, so the flow repairs against the more pessimistic library there
   (run record eco-swap); the two have not been compared path by path.
-- `make check-clocks` uses the nominal extraction at every corner; sign-off takes its
-  capacitance times 1.12 at slow and 0.88 at fast. Read by hand with the factor 1.12 on clean-4
-  (run record clean-4), `clk_core` insertion is 2.653 ns and skew 0.392 ns at the slow corner, and
-  the shift groups 0.102 to 0.258 ns, all within the limits. Release 1.1's timing models were written on the
-  nominal extraction too; since the commit after its records, each model is written on its
-  corner's extraction (on clean-4's database: slow clock-to-output +0.060 to +0.315 ns, fast
-  -0.124 to -0.024 ns), but no clean build has run with it yet.
+- Release 1.1's timing models were written on the nominal extraction; since the commit after
+  its records, each model is written on its corner's extraction (on clean-4's database: slow
+  clock-to-output +0.060 to +0.315 ns, fast -0.124 to -0.024 ns), but no clean build has run
+  with it yet. `make check-clocks` likewise read the nominal extraction at every corner in
+  clean-4's own checks (`clk_core` 2.594 and 0.383 ns at slow); it now takes the capacitance
+  times 1.12 at slow and 0.88 at fast, as sign-off does, and on clean-4's database reads the
+  figures in the targets table.
 - The ECO rounds judge the buffers that they insert without parasitics, so the sizing stage
   repairs after them on the extracted wires (clean-4: -0.185 ns before sizing).
 - The bench runs take 65 to 111 s, over sign-off's suggested 40 s. The canceller's convergence
