@@ -34,8 +34,10 @@ sizing stage on a later commit; clean-4 shows the same result from one commit en
 
 The figures below come from clean-4 (commit 13faaa8) unless another run is named. Commits after
 13faaa8 change the sizing stage's lookup of a port endpoint (run record eco-swap; clean-4's
-sizing window held no port, so its result is unchanged), write the timing views on an extraction
-of their own corner (the views stage only; nothing that sign-off reads), and the documents.
+sizing window held no port, so its result is unchanged; c32ff92), write the timing views on an
+extraction of their own corner (the views stage only, nothing that sign-off reads; 277486c), make
+`make check-clocks` read the extraction at each corner's RC (13884fc; its figures in the table
+come from clean-4's database), and the documents.
 
 
 | Target (specification) | Limit | Measured | Run |
@@ -181,8 +183,8 @@ SIGNOFF OPEN and its `--release` run SIGNOFF FAIL on setup slack.
   sign-off's parasitics the kit's revision reads the worst setup path 0.145 ns slower and the worst
   fast hold 0.018 ns tighter, so the flow repairs against the more pessimistic library there
   (run record eco-swap); the two have not been compared path by path.
-- Release 1.1's timing models were written on the nominal extraction; since the commit after
-  its records, each model is written on its corner's extraction (on clean-4's database: slow
+- Release 1.1's timing models were written on the nominal extraction; since 277486c each
+  model is written on its corner's extraction (on clean-4's database: slow
   clock-to-output +0.060 to +0.315 ns, fast -0.124 to -0.024 ns), but no clean build has run
   with it yet. `make check-clocks` likewise read the nominal extraction at every corner in
   clean-4's own checks (`clk_core` 2.594 and 0.383 ns at slow); it now takes the capacitance
