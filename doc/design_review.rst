@@ -500,8 +500,77 @@ architecture is reviewed the same way and added here.
        at -0.077 ns against +0.068 ns, and the worst fast hold at +0.061 ns
        against +0.079 ns.
      - None: the flow repairs against the more pessimistic revision on both
-       worst paths. Listed as open.
-     - Run eco-swap.
+       worst paths. Listed as open. The hand-off now carries a table of the
+       ten worst setup and hold endpoints under both revisions
+       (``scripts/lib_revisions.tcl``): on the clean-4 layout the kit's
+       revision reads them 0.145 to 0.146 ns slower in setup and 0.018 to
+       0.022 ns tighter in hold.
+     - Run eco-swap, and the revision table on the clean-4 layout.
+   * - 43
+     - serious
+     - Found in the review of the spare plan: the metal-only procedure let
+       a used spare flop take the scan input of the next chain element,
+       wherever it was. A spare of G0, which shifts at 0 ns, put ahead of an
+       element of G5 (15 ns) is overwritten in the same cycle, and a metal
+       change cannot add a lockup latch. With the nearest register choosing
+       the clock, the two flops of six groups were on different groups.
+     - A spare flop is spliced only between two elements of its own shift
+       group, or after the last one of that group in a chain. Both flops of
+       a group take one group, and the flow records it in
+       ``spare_clocks.txt`` (specification, section Spare cells).
+     - ``make check-spares`` holds each spare flop's clock to its recorded
+       group. The splice rule is procedure only, since no metal change is
+       part of this release.
+   * - 44
+     - moderate
+     - Found in the same review: the frozen comparison of the procedure
+       started from ``build/release/final.odb``, which no make target
+       writes.
+     - The procedure rebuilds the release commit with
+       ``make final FLOW_BUILD=build/release``, which repeats the release
+       build exactly at the same thread count (clean-3 and clean-4 were
+       byte-identical).
+     - Not exercised: no metal change is part of this release.
+   * - 45
+     - moderate
+     - Found in the same review: the procedure left out the reset of new
+       state (spare flops have ``RESET_B`` tied high), the clock domain of a
+       spare flop (the groups on ``u_clk_mux_bus`` run on ``hclk``), antenna
+       repair (a diode is a new cell, which the frozen base layers forbid)
+       and the routing layers of the change.
+     - The procedure covers all four, and each group carries two tied
+       ``sg13g2_antennanp`` diodes that a changed net can take.
+     - ``make check-spares`` (diodes present and tied). The procedure itself
+       is not exercised in this release.
+   * - 46
+     - moderate
+     - Found in the same review: with each spare flop on the group of its
+       nearest chained register, flops in the empty south-west corner of
+       the west column hung on lane 0's tree about 350 um from its
+       registers. On one placement the tree report read 2.825 ns of
+       insertion and 0.361 ns of skew against 2.695 and 0.335 ns without
+       spares.
+     - A group's flops take the clock that most of the 16 chained
+       registers nearest to the group's centre are on.
+     - Run record spares-grt: the tree report of the trial with that rule
+       against clean-4's.
+   * - 47
+     - minor
+     - Found in the same review: the largest distance of 136.5 um left out
+       the rows in the 20 um channels between macros, which reach 251 um
+       from a group in the gap between the rows of lanes 1 and 2.
+     - None: the channels carry soft blockages, only repair buffers use
+       them, and the plan keeps groups out of them. The specification gives
+       both figures.
+     - ``make check-spares`` reports the distance over every row.
+   * - 48
+     - minor
+     - Found in the same review: the plan gave the spares' share of a cell
+       area without spares, and ``spare_plan.py`` was outside the hash of
+       the stage that reads its table.
+     - The share is given with the spares counted in the cell area, and
+       the script is in the stage's hash.
+     - ``make check-spares`` on the release build.
 
 The review also worked through these items and found them sound. The frame
 budget was 252 of 260 cycles and the latency about 144 of 160 cycles, and the

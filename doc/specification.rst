@@ -1150,7 +1150,9 @@ group.
 Scan
 ----
 
-All flops are on the 16 scan chains. The chains are balanced within 5%,
+Every functional flop is on one of the 16 scan chains. The 148 spare flops
+(section Spare cells) are on none until a metal change puts one to use. The
+chains are balanced within 5%,
 so the longest is at most 5% longer than the shortest. In run place-7 the
 6,716 scan flops make 16 chains of 419 or 420 flops, and one load takes
 420 x 40 ns = 16.8 us at 25 MHz.
@@ -1623,6 +1625,191 @@ The first estimate is 10 to 15 mV at 1.25 times power. On run route-1
 sign-off's ``ir`` check passes for the functional workload, and the shift
 workload (43.15 mW) drops 5.66 mV on ``VSS`` and 3.35 mV on ``VDD`` at 1.25
 times its power.
+
+Spare cells
+-----------
+
+The block carries spare gates and flops, so that a logic change after the
+masks are made can be built in the metal layers alone. The spares are placed
+in groups on a regular grid over the standard-cell rows, and each group holds
+the same mix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Cell
+     - Per group
+     - Use
+   * - ``sg13g2_inv_2``
+     - 2
+     - inversion, polarity fixes
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 1 each
+     - any function in two levels
+   * - ``sg13g2_and2_1``, ``sg13g2_or2_1``
+     - 1 each
+     - enables and qualifiers
+   * - ``sg13g2_xor2_1``
+     - 1
+     - compares, parity, inversion under control
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a select or a bypass
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - three-input control terms
+   * - ``sg13g2_buf_8``
+     - 1
+     - a strong driver for a long or heavily loaded net
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - state, of the scan-flop type of the chains
+   * - ``sg13g2_antennanp``
+     - 2
+     - antenna diodes for nets that a metal change routes anew
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 4, 1
+     - the group's own ties
+
+A group is 296 um2, two rows of about 40 um straddling its centre. The lower
+row holds the two flops and the two diodes with their two tie cells, and the
+upper row the gates, each tie cell in front of the gates that it feeds.
+
+There are 74 groups, 1,480 cells and 21,885 um2. Added to the 1,086,399 um2 of
+cell area of run clean-4, that is 1.97% of the cell area, and
+``make check-spares`` gives the share on each build. The standard-cell area is the west
+column and the two bands (section Floorplan). The west column has a grid of
+4 x 8 groups and each band one of 7 x 3, with each group at the centre of its
+grid cell. The west column holds the sequencer, the bus slave, the registers
+and the BIST controller, where control changes are most likely, so it gets
+one group per 25,000 um2 of rows, against one per 33,000 um2 in the bands.
+No group lies in a macro halo or in a channel between macros. A site in the
+west column or a band is at most 137.2 um from the nearest group centre, at
+band A's south edge (``make check-spares`` on the trial
+spares-grt). The 20 um channels between the macros also have rows, up to
+251 um from a group in the gap between the rows of lanes 1 and 2. Their soft
+blockages keep logic out of them, and only repair buffers use them, so no
+group is put there.
+
+The plan is a table of every spare (instance, cell, group, region, place and
+orientation, and the connection of each input pin) written by
+``scripts/spare_plan.py`` into the flow's settings. Names are
+``spare_g<group>_<cell>``, for example ``spare_g07_nand2``.
+
+Entry and hold
+~~~~~~~~~~~~~~
+
+The global placement stage creates the spares after the chains are stitched,
+so no chain takes a spare flop in, and before the placement stage's tie,
+port and design repair. Every spare is fixed (``FIRM``) at its planned place,
+on the row's sites and in the row's orientation, and the stage stops if a
+planned place is off a row or in a halo. The supplies are connected first,
+because ``global_connect`` passes over held cells. Then the spare gates, the
+tie cells and the tie nets are held (``dont_touch``), so the tie fanout
+repair, the repairs, the tree stage, the ECO rounds and the sizing stage
+never resize, buffer, move, clone or remove them. The tie nets stay held
+throughout. The spare flops stay free,
+since a held flop stops the tree builder (ODB-0370). They still cannot move,
+and with a tied data input and an open output they lie on no timed path that a
+repair could size. The final stage releases held cells to connect their
+supplies, and holds the spare gates again before it writes the database.
+
+Every spare input is tied through a tie cell of its own group and never
+shares a tie net with functional logic. Each tie cell drives at most eight
+loads: the first two low ties eight gate inputs each, the third six and the
+fourth the flops' ``D`` and ``SCD`` pins and the two diodes, and the high tie
+the flops' ``RESET_B``. Outputs are left open.
+
+A spare flop's ``CLK`` is on the ungated clock net of a shift group, the
+output of that group's clock mux. Both flops of a group take the group whose
+clock most of the 16 chained registers nearest to the group's centre are on,
+and the stage writes each spare flop's group and clock net to
+``spare_clocks.txt`` in the build folder. Taking the single nearest register
+put the groups in the empty south-west corner of the west column on lane 0's
+tree, about 350 um from any of its registers, and split some groups over two
+trees. Its ``SCE`` is on ``test_se``. Both are connected before the tree
+is built, so the tree balances the spare flops with the registers, and the
+clock report counts them in every mode and group. A metal change could not
+add the buffer that a full leaf would need later. ``D`` and ``SCD`` are tied
+low and ``RESET_B`` high.
+
+Checks
+~~~~~~
+
+``make check-spares`` reads the final database against the plan. Every
+planned spare must be present, of its planned cell, at its planned place and
+orientation and fixed, with each input on its group's tie net (or on
+``test_se`` and a group clock), each output open and each spare flop's clock
+on the tree of the group that ``spare_clocks.txt`` records for it. It
+reports the count by cell and region, the share of the cell area and the
+largest distance from a standard-cell site to the nearest group.
+
+The scan capture check and the floorplan check count every flop that is on
+no chain. They leave out exactly the spare flops of the plan whose outputs
+are open, and no other flop. The floorplan check holds the synthesis of the
+frozen RTL to 53% utilization as before and reports the spares' share beside
+it, since the outline is fixed.
+
+Sign-off's equivalence and RTL checks compare registers and outputs, and the
+spares drive neither. Structure, coverage and crossings see flops with tied
+inputs and open outputs on a group clock. The configuration adds no entry for
+the spares. If a check needs one, it is added with its reason, and no check
+is changed or worked round.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+A change for the next release starts from the released final database and
+may change the wires and vias of Metal1 to Metal5 (Via1 to Via4). It keeps
+every cell, filler and spare where it is, the base layers below Metal1, the
+power grid and the pins. The router leaves the special supply nets alone, so
+the Metal5 straps and the TopMetal1 and TopMetal2 grid stay as they are, and
+sign-off's grid and IR checks would show any change to them. The change is
+made as follows.
+
+#. Rebuild the release commit with ``make final FLOW_BUILD=build/release``,
+   which repeats the release build exactly at the same thread count, and
+   keep its ``final.odb`` as the start of the change.
+#. Synthesize the changed RTL and find the gates that differ. No tool
+   computes the patch, so the changed cones are mapped onto spares by hand
+   from the new netlist, taking the groups nearest to the logic that they
+   join. A spare flop is taken from a group on the clock of the new state
+   (``spare_clocks.txt``). The groups on ``u_clk_mux_bus`` run on ``hclk`` in
+   the functional mode, all others on ``clk_core``.
+#. In a scripted stage on the released database, with the sign-off
+   parasitics read per corner and ``set_routing_layers -signal
+   Metal1-Metal5``: ``global_route -start_incremental``, release the used
+   spares and their tie nets, disconnect each used input from its tie net
+   and connect it to its functional net, connect the outputs,
+   ``odb::dbWire_destroy`` on every net whose pins changed,
+   ``global_route -end_incremental`` and ``detailed_route``. No repair runs,
+   since a resized or added cell would change the base layers. A weak
+   driver is mended with the group's ``sg13g2_buf_8``, and a rerouted net
+   that breaks the antenna rule takes one of the group's diodes.
+#. A spare flop that holds new state takes its domain's synchronized reset
+   on ``RESET_B`` if the RTL resets it, and joins a chain by metal. It is
+   spliced only between two elements of its own shift group, or after the
+   last element of that group in a chain. Its ``SCD`` takes the net that fed
+   the next element's scan input, and that element's ``SCD`` takes the
+   spare's ``Q``. A spare on another group's section of a chain would shift
+   on the wrong phase, and no lockup latch can be added. The chain list and
+   the chain lengths in this section are updated. Its clock and scan enable
+   are already on its group's tree and on ``test_se``.
+#. Write the GDS, run the project's checks and the sign-off run with a
+   configuration that adds the frozen comparison, with the new synthesis as
+   ``files.synth``:
+
+.. code-block:: toml
+
+   [frozen]
+   start = "build/release/final.odb"
+   keep = ["base_layers", "pins", "pin_order", "outline"]
+   layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4",
+             "Via4", "Metal5"]
+
+The comparison then fails on any cell that moved, changed or was added, and
+on any change to the pins or the outline.
 
 RTL freeze
 ----------

@@ -29,6 +29,16 @@ foreach inst [[flow_block] getInsts] {
 global_connect
 puts "final: $held held cells released and connected to the supplies"
 
+# Spare gates held again for a metal-only change on this database
+set spares 0
+foreach inst [[flow_block] getInsts] {
+    if {[string match spare_* [$inst getName]] && ![[$inst getMaster] isSequential]} {
+        $inst setDoNotTouch 1
+        incr spares
+    }
+}
+puts "final: $spares spare gates held"
+
 # Hand-off views, written before extraction, which drops the router's patches
 flow_write_stage final
 write_def $build_dir/final.def

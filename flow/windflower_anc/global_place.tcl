@@ -360,4 +360,8 @@ source $flow_dir/scan.tcl
 scan_stitch_chains
 global_connect
 
+# Spare cells after the chains, so that no chain takes a spare flop in
+source $flow_dir/spares.tcl
+spare_insert $flow_dir/spares.csv $build_dir/spares.txt
+
 flow_write_stage 3_place_gp
