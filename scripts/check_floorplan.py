@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
-"""Floorplan and scan targets of windflower_anc: scripts/check_floorplan.py [build/windflower_anc/3_place_gp.odb]"""
+"""Floorplan and scan targets of windflower_anc: scripts/check_floorplan.py [ODB] [--spares PLAN.csv]"""
+import argparse
+import csv
 import re
 import subprocess
 import sys
@@ -15,6 +17,8 @@ except ImportError:
 
 ROOT = Path(__file__).resolve().parent.parent
 SETUP = ROOT / "flow/windflower_anc/setup.tcl"
+SPARE_PLAN = ROOT / "flow/windflower_anc/spares.csv"
+FLOP = re.compile(r"^sg13g2_s?df")
 BANKS = ["u_ref_bank", "u_coef_bank", "u_filt_bank"]
 REPAIR_CELL = re.compile(r"^sg13g2_(buf|dlygate)")
 # Lane rows from south to north: orientation, and whether the row sits on a core edge
@@ -61,9 +65,42 @@ def plain(name):
     return name.replace("\\", "")
 
 
+def spare_plan(path):
+    """Instance names of the spare plan, or None when it cannot be read."""
+    if not path.is_file():
+        check("spare plan", False, f"no plan {path}")
+        return None
+    lines = [line for line in path.read_text().splitlines() if line and not line.startswith("#")]
+    if not lines or not lines[0].startswith("instance,"):
+        check("spare plan", False, f"no header line in {path}")
+        return None
+    names = set()
+    for row in csv.reader(lines[1:]):
+        if len(row) != 8 or not row[0].startswith("spare_"):
+            check("spare plan", False, f"cannot read {path} at {','.join(row)!r}")
+            return None
+        names.add(row[0])
+    if not names:
+        check("spare plan", False, f"{path} names no spares")
+        return None
+    return names
+
+
+def open_outputs(inst):
+    return all(iterm.getNet() is None for iterm in inst.getITerms()
+               if iterm.getMTerm().getSigType() == "SIGNAL" and iterm.getMTerm().getIoType() == "OUTPUT")
+
+
 def main():
-    odb_path = Path(sys.argv[1] if len(sys.argv) > 1 else "build/windflower_anc/3_place_gp.odb")
+    parser = argparse.ArgumentParser()
+    parser.add_argument("odb", nargs="?", default="build/windflower_anc/3_place_gp.odb")
+    parser.add_argument("--spares", default=str(SPARE_PLAN), help="spare cell plan")
+    args = parser.parse_args()
+    odb_path = Path(args.odb)
     flow = settings()
+    spares = spare_plan(Path(args.spares))
+    if spares is None:
+        return
     db = odb.dbDatabase.create()
     db = odb.read_db(db, str(odb_path)) if odb_path.is_file() else None
     if db is None:
@@ -91,12 +128,21 @@ def main():
     check("die holds core", die.xMin() < core.xMin() and die.yMin() < core.yMin()
           and die.xMax() > core.xMax() and die.yMax() > core.yMax(), "core touches the die edge")
     # The floorplan holds no buffers (synthesis buffers are removed there), so leaving out buffers and delay
-    # cells gives the floorplan's figure at later stages too.
-    area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in insts
-               if not REPAIR_CELL.match(inst.getMaster().getName())) / um**2
+    # cells gives the floorplan's figure at later stages too. The outline was fixed on the synthesis of the
+    # frozen RTL, so the spares are left out of the utilization and given as a share of their own.
+    def cell_area(selection):
+        return sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in selection) / um**2
+
+    area = cell_area(inst for inst in insts
+                     if not REPAIR_CELL.match(inst.getMaster().getName()) and inst.getName() not in spares)
     utilization = area / (core_w * core_h)
     check(f"utilization {100 * target:.0f}% within a point", abs(utilization - target) <= 0.01,
           f"{100 * utilization:.1f}%")
+    standard = cell_area(inst for inst in insts if not inst.getMaster().isBlock()
+                         and not inst.getMaster().getName().startswith("sg13g2_fill_"))
+    spare_area = cell_area(inst for inst in insts if inst.getName() in spares)
+    print(f"utilization {100 * utilization:.1f}% without the spares, spares {spare_area:.0f} um2, "
+          f"{100 * spare_area / standard:.2f}% of the {standard:.0f} um2 of standard cells (fillers left out)")
 
     # Macro rows
     lanes = {}
@@ -186,6 +232,7 @@ def main():
     chains = int(flow["scan_chains"])
     lengths = []
     broken = []
+    chained = set()
     for chain in range(chains):
         bterm = block.findBTerm(f"test_si[{chain}]")
         end = block.findBTerm(f"test_so[{chain}]")
@@ -215,6 +262,7 @@ def main():
                 break
             if step.getMTerm().getName() == "SCD":
                 length += 1
+                chained.add(step.getInst().getName())
             net = step.getInst().findITerm("Q").getNet()
         if net is None:
             broken.append(chain)
@@ -223,8 +271,15 @@ def main():
     if lengths and min(lengths) > 0:
         spread = (max(lengths) - min(lengths)) / max(lengths)
         check("chains within 5%", spread <= 0.05, f"lengths {min(lengths)} to {max(lengths)}")
-    scan_cells = sum(1 for inst in insts if inst.getMaster().getName().startswith("sg13g2_sdf"))
-    check("every scan flop on a chain", sum(lengths) == scan_cells, f"{sum(lengths)} of {scan_cells}")
+    # Spare flops of the plan are on no chain while their outputs are open. One that drives a net has been
+    # put to use and must be stitched in.
+    flops = [inst for inst in insts if FLOP.match(inst.getMaster().getName())]
+    idle = {inst.getName() for inst in flops if inst.getName() in spares and open_outputs(inst)}
+    accounted = chained | idle
+    unchained = [plain(inst.getName()) for inst in flops if inst.getName() not in accounted]
+    print(f"flops {len(flops)}, {len(chained)} on chains, {len(idle)} spares of the plan with open outputs")
+    check("every flop on a chain but the idle spares", not unchained,
+          f"{len(unchained)} flops on no chain: {', '.join(sorted(unchained)[:8])}")
     chain_file = odb_path.parent / "scan_chains.txt"
     if chain_file.exists():
         groups = Counter(re.match(r"^\s+(G\d+) ", line).group(1)

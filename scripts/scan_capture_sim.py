@@ -2,8 +2,10 @@
 """Scan capture of one lane through its SRAM wrappers' test bypass, with macro pin nets forced, in Icarus.
 
 Usage: scan_capture_sim.py NETLIST.v SCAN_CHAINS.txt OUT_DIR [--lane N] [--pins REGEX] [--seed N] [--jobs N]
+       [--spares PLAN.csv]
 """
 import argparse
+import csv
 import os
 import random
 import re
@@ -24,6 +26,7 @@ SE_AT = 16
 FORCE_AT = 2
 RELEASE_AT = 30
 TIME_LIMIT_S = 900
+SPARE_PLAN = Path(__file__).resolve().parent.parent / "flow/windflower_anc/spares.csv"
 
 failures = []
 
@@ -87,6 +90,23 @@ def read_macros(path):
     return macros
 
 
+def read_spare_plan(path):
+    """Instance names of the spare plan."""
+    if not Path(path).is_file():
+        fail(f"no spare plan {path}")
+    lines = [line for line in Path(path).read_text().splitlines() if line and not line.startswith("#")]
+    if not lines or not lines[0].startswith("instance,"):
+        fail(f"no header line in {path}")
+    names = set()
+    for row in csv.reader(lines[1:]):
+        if len(row) != 8 or not row[0].startswith("spare_"):
+            fail(f"cannot read {path} at {','.join(row)!r}")
+        names.add(row[0])
+    if not names:
+        fail(f"{path} names no spares")
+    return names
+
+
 def read_ports(path):
     text = Path(path).read_text()
     header = text[:text.index(";", text.index("module"))]
@@ -106,6 +126,7 @@ def main():
     parser.add_argument("--pins", default="", help="regular expression on WRAPPER/PIN[BIT] of the forced nets")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--spares", default=str(SPARE_PLAN), help="spare cell plan")
     args = parser.parse_args()
 
     out = Path(args.out)
@@ -121,6 +142,7 @@ def main():
     if not liberty.is_file():
         fail(f"no Liberty {liberty}")
 
+    spares = read_spare_plan(args.spares)
     module, instances, assigns = read_netlist(args.netlist)
     macros = read_macros(args.netlist)
     ports = read_ports(args.netlist)
@@ -229,10 +251,16 @@ def main():
     for chain in chains:
         for position, (group, name) in enumerate(chain["flops"]):
             place[name] = (chain["index"], position, group)
+    # Spare flops of the plan are on no chain while their outputs are open, and the netlist leaves an open
+    # pin out. One that drives a net has been put to use and must be on a chain.
     unchained = [name for name, (master, _) in instances.items()
                  if kinds.get(master, ("",))[0] == "flop" and name not in place]
+    idle = {name for name in unchained
+            if name in spares and not any(pin in instances[name][1] for pin in kinds[instances[name][0]][1])}
+    unchained = [name for name in unchained if name not in idle]
+    print(f"scan_capture: {len(place)} flops on chains, {len(idle)} spares of the plan with open outputs left out")
     if unchained:
-        problem(f"{len(unchained)} flops are on no chain, first {unchained[0]}")
+        problem(f"{len(unchained)} flops are on no chain, first {sorted(unchained)[0]}")
 
     # Load pattern
     # Every chain gets the same number of shifts, so position p of a chain holds the bit shifted in at
