@@ -353,33 +353,95 @@ session, and ``make handoff`` collects them.
    * - ``windflower_anc.v``
      - gate-level netlist without fill and decap cells
      - all
+   * - ``windflower_anc_slow.spef``
+     - parasitics, capacitance times 1.12
+     - slow
+   * - ``windflower_anc_fast.spef``
+     - parasitics, capacitance times 0.88
+     - fast
    * - ``windflower_anc.spef``
-     - parasitics of the block's nets
-     - OpenROAD's one RC rule set for the kit, used at both corners
+     - parasitics, nominal capacitance
+     - typical, and the IR reports
    * - ``windflower_anc_func.sdc``, ``_bist``, ``_shift``, ``_capture``
      - constraints of each mode
      - one mode each
 
-The Liberty models are written with propagated clocks on the final
+The Liberty models are written with propagated clocks on their corner's
 extraction, and with no driver on the inputs, so that the chip's own driver
 counts in each input arc. Each corner is written in a session of its own,
 because with both corners loaded the fast model took the slow corner's clock
 to output and hid hold misses at the chip level. The models cover the
 functional mode only, so scan and BIST timing at the chip level needs the
-netlist, the SPEF and the mode's SDC.
+netlist, the corner's SPEF and the mode's SDC.
 
-Each model is written on an extraction of its own corner, as sign-off takes
-it: the rules' capacitance times 1.12 at the slow corner and 0.88 at the fast
-one. On clean-4's final database this moves the slow model's clock-to-output
-arcs by +0.060 to +0.315 ns and the fast model's by -0.124 to -0.024 ns
-against models written on the nominal extraction, which release 1.1's
-hand-off folder still holds (it was built on 13faaa8). The hand-off SPEF is the
-nominal extraction; timing the block from it at chip level needs the same
-factors.
+All three SPEF files come from OpenROAD's one RC rule set for the kit.
+Sign-off takes the rules' capacitance times 1.12 at the slow corner and 0.88
+at the fast one, and ``make views`` does the same. In each corner's session it
+extracts the final layout again, scales the coupling and ground capacitance by
+the factor (resistance is left as extracted), writes the corner's SPEF and
+then the corner's Liberty model on it. A chip timer should read
+``windflower_anc_slow.spef`` at the slow corner and ``windflower_anc_fast.spef``
+at the fast corner. The nominal ``windflower_anc.spef`` serves the typical
+corner, where sign-off applies no factor, and is the extraction that the IR
+reports were computed on.
+
+On clean-4's final database the corner extraction moves the slow model's
+clock-to-output arcs by +0.060 to +0.315 ns and the fast model's by -0.124 to
+-0.024 ns against models written on the nominal extraction. Release 1.1's
+hand-off folder (built on 13faaa8) still holds those nominal models and the
+nominal SPEF alone, so a chip timer that reads it needs the factors above.
 
 Each SDC is written by OpenSTA from the mode's constraint file, with the
 parasitics read first, so that the reference registers of the port budgets
 come from the extracted tree. It reads no other file and calls no procedure.
+
+Standard-cell Liberty revisions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow, the project's checks and the timing views read the kit's
+standard-cell Liberty, revision 0.1.4. Sign-off reads the flow platform's copy
+of the same library, revision 0.1.3.
+
+``scripts/lib_revisions.tcl`` times the final layout in func mode under each
+revision, setup at the slow corner on ``windflower_anc_slow.spef`` and hold at
+the fast corner on ``windflower_anc_fast.spef``, with the standalone func SDC
+and the kit's SRAM models in both cases.
+The figures therefore include the SDC's 5% early and late derates on every
+cell and net delay, its clock uncertainty and clock reconvergence pessimism
+removal. They do not include sign-off's own extraction or its choice of the
+port budgets' reference registers at each corner. ``make handoff`` writes the
+report into the folder (``windflower_anc_lib_revisions.txt``), with the worst
+10 endpoints of each check under 0.1.4 and their slack under 0.1.3.
+
+On the release 1.1 layout (run clean-4) the script gives the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 14 14 14
+
+   * - Check
+     - Worst endpoint under both revisions
+     - 0.1.4
+     - 0.1.3
+     - Difference
+   * - setup, slow
+     - ``u_sequencer.u_sum[9]$_DFFE_PN0P_/D``
+     - -0.077 ns
+     - +0.068 ns
+     - -0.145 ns
+   * - hold, fast
+     - ``gen_lane[3].u_lane.u_coef_bank.u_macro/A_ADDR[6]``
+     - +0.061 ns
+     - +0.079 ns
+     - -0.018 ns
+
+The kit's revision is the slower one on every listed path. Across the ten
+worst endpoints the difference is -0.145 to -0.146 ns for setup, all on bits
+of ``u_sequencer.u_sum``, and -0.018 to -0.022 ns for hold. With 0.1.3 the
+script gives sign-off's own worst slacks for the run (run record clean-4).
+With 0.1.4, 16 setup endpoints are below zero (-0.393 ns in total), and none
+with 0.1.3. A chip timer that reads the netlist and the SPEF files should take
+revision 0.1.3 to reproduce sign-off.
 
 Modes
 -----
@@ -567,16 +629,21 @@ block.
 Hand-off folder
 ---------------
 
-``make handoff`` collects the views, the pin order file, the pin table and
-both IR reports into ``build/handoff`` (``HANDOFF_DIR``), with a manifest
-that gives each file's contents, corner or mode, commit, run and size. The
+``make handoff`` collects the views, the pin order file, the pin table, both
+IR reports and the Liberty revision report into ``build/handoff``
+(``HANDOFF_DIR``), with a manifest that gives each file's contents, corner or
+mode, commit, run and size. The
 target needs the final database and both IR reports, and it runs the IR
 checks again when a report is missing or older than the database. It never
 lays the block out again. Before it copies anything it checks the views:
 the netlist holds no fill or decap cell, each Liberty file holds one library
 at its own corner with every clock-to-output arc faster at the fast corner,
-each SDC reads alone in OpenSTA on the netlist and SPEF without a message,
-and every view is newer than the database. For the clean build it is run as
+each SDC reads alone in OpenSTA on the netlist and the slow SPEF without a
+message, and every view is newer than the database. Each corner SPEF must
+carry its factor, so the total capacitance of the largest net must be 1.12 or
+0.88 times that in the nominal file, within 0.1%. The target also runs the
+Liberty revision comparison, which takes about five minutes in four
+single-thread sessions. For the clean build it is run as
 ``make handoff HANDOFF_RUN=<run> HANDOFF_COMMIT=<commit>``.
 
 What was not checked
@@ -587,8 +654,9 @@ What was not checked
 * The drop in the chip grid up to the taps, dynamic drop and current density
   were not analysed. The IR figures are static at the typical corner.
 * The abstract LEF was not compared with the GDS.
-* The SPEF is the flow's one extraction, and sign-off extracted its own at
-  each corner for its timing checks.
+* The SPEF files are the flow's extraction at nominal and scaled capacitance,
+  and sign-off extracted its own at each corner for its timing checks.
+* The Liberty revisions were compared in func mode only.
 * The shift and capture simulations of run |run| use simple cell models with
   0.1 ns from clock to output and no other delay. Timing of the scan modes is
   covered by sign-off's static timing in shift and capture at every corner.
