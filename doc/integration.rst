@@ -509,7 +509,9 @@ by sign-off in the RTL, makes the same run fail.
 Scan test
 ---------
 
-All 6,763 flops are on 16 chains in six shift groups. The tester runs 40 ns
+All 6,763 flops are on 16 chains in six shift groups. The 148 spare flops
+(section Spare cells) are on no chain, hold their tied inputs and need no
+pattern. The tester runs 40 ns
 cycles, and each scan clock is high for 20 ns from its rising edge.
 
 Both resets are held at 1 through shift and capture. In a shift cycle
@@ -626,11 +628,27 @@ hold delay cells (``sg13g2_dlygate4sd3_1``) and do not reach their bypass
 bit. These two nets are covered by BIST only. No ATPG patterns come with the
 block.
 
+Spare cells
+-----------
+
+The block carries 74 groups of spare cells for metal-only changes after the
+masks are made (specification, section Spare cells). Each group holds two
+inverters, a NAND2, a NOR2, an AND2, an OR2, an XOR2, a 2:1 mux, an AOI21, an
+OAI21, an ``sg13g2_buf_8``, two scan flops (``sg13g2_sdfrbpq_1``) and two
+antenna diodes, with their own tie cells. The inputs are tied and the outputs
+are open, so the spares draw only leakage, and the spare flops clock with
+their group's tree. The spare table in the hand-off folder
+(``windflower_anc_spares.csv``) gives every spare's cell, group and place in
+um from the die's south-west corner, read from the final layout. The spares
+are in the netlist and the GDS like any other cell, and the chip needs no
+action for them.
+
 Hand-off folder
 ---------------
 
 ``make handoff`` collects the views, the pin order file, the pin table, both
-IR reports and the Liberty revision report into ``build/handoff``
+IR reports, the Liberty revision report, the comparison of the abstract with
+the GDS (``make check-lef-gds``) and the spare table into ``build/handoff``
 (``HANDOFF_DIR``), with a manifest that gives each file's contents, corner or
 mode, commit, run and size. The
 target needs the final database and both IR reports, and it runs the IR
@@ -653,7 +671,10 @@ What was not checked
   the density rules and took the macros as the kit's black boxes.
 * The drop in the chip grid up to the taps, dynamic drop and current density
   were not analysed. The IR figures are static at the typical corner.
-* The abstract LEF was not compared with the GDS.
+* The abstract LEF is compared with the GDS on the block's own top-cell
+  shapes only. The LEF's one TopMetal2 obstruction covers the 32 supply pin
+  straps on that layer, and whether the chip router reaches those pins through
+  it was not tried.
 * The SPEF files are the flow's extraction at nominal and scaled capacitance,
   and sign-off extracted its own at each corner for its timing checks.
 * The Liberty revisions were compared in func mode only.

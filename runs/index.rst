@@ -270,3 +270,12 @@ has run.
      - not run
      - not recorded
      - :doc:`eco-swap`
+   * - spares-grt (dev6, dev7), the spare plan from clean-4's floorplan at eight threads, two rules for the spare flops' clock
+     - global route
+     - -1.007 (dev7, final global route session); dev6 -1.059
+     - -1.389 (dev7)
+     - 0.000
+     - 0
+     - not run
+     - not recorded
+     - :doc:`spares-grt`

@@ -93,6 +93,7 @@ and then the project's own checks (`make checks`):
 | hold share | `check-hold` | hold-repair cells as a share of the cell area |
 | TopMetal2 spacing | `check-tm2` | 5 um beside TopMetal2 lines wider than 5 um that run side by side for over 50 um, on the GDS |
 | shift IR drop | `check-ir` | static drop of the shift workload at the chip's taps, at 1.25 times its power |
+| spare cells | `check-spares` | every planned spare present, of its cell, at its place and fixed, inputs on its group's tie nets, outputs open, spare flops on their recorded group's tree; count, share and largest distance to a group, and the spare table |
 
 All eight bench runs (`test=strobes`, `ahb`, `resets`, `testmode`, `workload`, `impulse`,
 `bist`, `canceller`) pass against the reference model bit for bit, also on the synthesised
@@ -138,13 +139,18 @@ the project's checks: 3 hours 47 minutes in all.
 
 ## Hand-off
 
-`make handoff HANDOFF_RUN=clean-4 HANDOFF_COMMIT=13faaa8` collects, from the final database
-of the build, the GDS, the abstract LEF, Liberty models at the slow and fast corners, the
-netlist without fill cells, the SPEF, one standalone SDC for each mode, the pin order file,
-a pin table read from the layout (`scripts/pin_table.tcl`), and both IR reports at 1.25 times
-their measured power (`check-ir-func` for the functional workload, on the activity that the
-sign-off run recorded, and `check-ir` for the shift workload), with a generated manifest,
-into `build/handoff`. The integration notes (`doc/integration.rst`) describe each item.
+`make handoff HANDOFF_RUN=<run> HANDOFF_COMMIT=<commit>` collects, from the final database
+of the build, the GDS, the abstract LEF, Liberty models at the slow and fast corners (each
+written on its own corner's extraction), the netlist without fill cells, the SPEF at nominal
+RC and at each corner's RC as sign-off takes it (capacitance times 1.12 at slow and 0.88 at
+fast), one standalone SDC for each mode, the pin order file, a pin table read from the layout
+(`scripts/pin_table.tcl`), both IR reports at 1.25 times their measured power (`check-ir-func`
+for the functional workload, on the activity that the sign-off run recorded, and `check-ir`
+for the shift workload), the worst setup and hold paths under both standard-cell Liberty
+revisions (`scripts/lib_revisions.tcl`), the abstract LEF compared with the GDS
+(`make check-lef-gds`, `scripts/check_lef_gds.py`) and the spare table (`make check-spares`),
+with a generated manifest, into `build/handoff`. The integration notes (`doc/integration.rst`)
+describe each item.
 
 ## Release 1.1
 
