@@ -571,6 +571,39 @@ architecture is reviewed the same way and added here.
      - The share is given with the spares counted in the cell area, and
        the script is in the stage's hash.
      - ``make check-spares`` on the release build.
+   * - 49
+     - moderate
+     - Found in run spares-grt: the readback select (``u_sequencer.rb_lane_q``
+       to ``rb_data``) was timed as one core period, though the RTL gives
+       it four. It crosses the middle macro rows to all four lanes and was
+       the worst path at global route on every build (clean-4 -0.194 ns,
+       both spare trials about -1.0 ns).
+     - A four-period multicycle path in func and bist, with the hold check
+       at the launch edge, proved on ``wf_sequencer`` by k-induction from
+       reset with free inputs.
+     - ``make prove-readback``, in CI; the five-period claim fails with a
+       trace from reset, and so does a copy of the RTL that loads
+       ``rb_data`` at ``rb_count`` 2. Run record spares-grt (dev8).
+   * - 50
+     - minor
+     - Found while writing that proof: the five-period trace shows the
+       memory clear starting again while ``rb_count`` runs. Nothing stops a
+       frame start or a clear once a readback has started, and whether the
+       word that ``rb_data`` takes at ``rb_count`` 4 can then come from
+       another read was not checked.
+     - None yet. Listed as open.
+     - Not checked. The bench's ``test=ahb`` readbacks pass, but they were
+       not aimed at this case.
+   * - 51
+     - minor
+     - Found by ``make check-lef-gds`` on the release 1.1 layout: the
+       abstract's one TopMetal2 obstruction, from (16.8, 11.34) to
+       (2205.6, 1460.29) um, covers the 32 ``VDD`` and ``VSS`` pin straps on
+       that layer. A chip router that honours obstructions over pins may
+       take the supply pins as blocked.
+     - None in this release. Listed as open, and stated in the integration
+       notes (section What was not checked).
+     - Not tried with a chip router.
 
 The review also worked through these items and found them sound. The frame
 budget was 252 of 260 cycles and the latency about 144 of 160 cycles, and the

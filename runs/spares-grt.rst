@@ -86,11 +86,44 @@ spare flops directly), which that scratch copy made by hanging the flops on buil
 flow builds the tree with them and buffers ``test_se`` in the placement stage, so this does
 not apply to a build.
 
+Readback select over four periods (dev8)
+----------------------------------------
+
+dev8 takes dev7's placement with the spares (``3_place_gp.odb``) and the constraints with the
+four-period readback select (specification, section Clocks and modes; ``make prove-readback``),
+at six threads, through global route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - dev7
+     - dev8
+   * - global route, first session, WNS after repair
+     - -0.942 ns
+     - +0.099 ns
+   * - global route, final session, WNS and TNS
+     - -1.007 ns, -1.389 ns
+     - -1.962 ns, -11.926 ns
+   * - worst path, final session
+     - ``rb_lane_q[1]`` to ``rb_data[13]``
+     - ``gen_lane[1]`` coefficient bank ``rd_data_q[10]`` to ``rb_data[10]``
+   * - next paths, final session
+     - lane 0 ``cmd[22]`` to ``acc_q[31]``, -0.38 ns
+     - lane 0 ``cmd[25]`` to ``acc_q[31]``, -1.33 ns; ``acc_q[31]`` to ``acc_q[47]``, -0.93 ns
+
+The exception takes the select off the critical list, and the first session then closes. The
+final session, which takes the rebuffer chains out and routes and repairs again, ends 2 ns short
+on the readback data path, which crosses the same rows, and on lane 0's accumulator. The final
+session's result swings by more than a nanosecond between runs whose inputs differ only a
+little (clean-4 -0.194 ns, dev6 -1.059, dev7 -1.007, dev8 -1.962), so global route no longer
+predicts the routed result well on this block. Clean-4 went from -0.194 ns here to +0.068 ns at
+sign-off through the ECO rounds and the sizing stage on the extraction.
+
 Decision
 --------
 
-The release build (clean-5) was started on the committed plan, which repeats dev7, and reads
--1.007 ns at global route against clean-4's -0.194 ns. The readback select path was mended
-after the route in clean-4 and clean-3, but not with this much to recover. A four-cycle
-exception on the select path, with a formal proof of the RTL property, was tried at the same
-time on dev7's placement (dev8, six threads).
+Two release candidates were started, each one ``make signoff`` from a clean checkout into an
+empty build folder at eight threads: clean-5 on 8a733b1, which repeats dev7 and reads -1.007 ns
+at global route, and clean-6 on 2cbcaf4 with the four-period readback select, started after
+dev8's first session. The one that signs off at the targets becomes release 1.2.
