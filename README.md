@@ -39,6 +39,14 @@ extraction of their own corner (the views stage only, nothing that sign-off read
 `make check-clocks` read the extraction at each corner's RC (13884fc; its figures in the table
 come from clean-4's database), and the documents.
 
+Release 1.2 is in progress. Since cde030f the block carries 74 groups of spare cells for
+metal-only changes (specification, section Spare cells; ce1ee26, checked by `make
+check-spares`), the hand-off carries parasitics at each corner's RC, a table of the worst paths
+under both standard-cell Liberty revisions, a comparison of the abstract LEF with the GDS and the
+spare table (8a733b1), and the readback select is timed over its four core periods with a formal
+proof (2cbcaf4, `make prove-readback`). None of this is in clean-4. Two clean builds are running:
+clean-5 on 8a733b1 and clean-6 on 2cbcaf4 (run record spares-grt).
+
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
