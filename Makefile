@@ -13,13 +13,11 @@ all: place
 include flow/Makefile.inc
 include scripts/Makefile.inc
 include scripts/handoff.mk
-include formal/Makefile.inc
 
-# CI: RTL checks, the bench with its mutants, coverage and planted faults, the proof of the readback multicycle,
-# the flow through global placement and the early constraint check
+# CI: RTL checks, the bench with its mutants, coverage and planted faults, the flow through global placement and the
+# early constraint check
 ci:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage,faults
-	$(MAKE) prove-readback
 	$(MAKE) ci-place
 	signoff run $(CONFIG) --early build/$(DESIGN)/3_place_gp.odb
 	python3 scripts/check_floorplan.py build/$(DESIGN)/3_place_gp.odb

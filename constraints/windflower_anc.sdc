@@ -147,24 +147,6 @@ if {$functional} {
     set_max_delay -ignore_clock_latency -from [get_clocks hclk] -to $reset_ends [expr {9.0 + $core_period}]
     set_false_path -hold -from [get_clocks hclk] -to $reset_ends
 
-    # Readback select
-    # rb_lane_q loads only as a readback starts, when rb_count goes from 0 to 1, and rb_data only once
-    # rb_count has reached 4, so the select has four core periods to reach the data register. The
-    # property is proved on wf_sequencer by make prove-readback. The select crosses the middle macro
-    # rows to all four lanes and was the worst path at global route on every build.
-    set select_starts {}
-    set readback_ends {}
-    foreach cell [all_registers -cells] {
-        set name [get_full_name $cell]
-        if {[string match u_sequencer.rb_lane_q* $name]} {
-            lappend select_starts $cell
-        } elseif {[string match u_sequencer.rb_data* $name]} {
-            lappend readback_ends {*}[get_pins -of_objects $cell -filter "lib_pin_name == D"]
-        }
-    }
-    set_multicycle_path -setup 4 -from $select_starts -to $readback_ends
-    set_multicycle_path -hold 3 -from $select_starts -to $readback_ends
-
     # Macro ports
     set macros [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_2P_*"]
     if {$sdc_mode eq "func"} {

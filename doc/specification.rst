@@ -1130,17 +1130,6 @@ listed with the ports in the interface document.
      - BIST running at speed on ``clk_core``, every functional ``A_MEN`` and
        ``B_MEN`` held at 0
 
-The constraints hold one multicycle path inside a clock. In func and bist
-the readback select (``u_sequencer.rb_lane_q``) has four core periods to reach
-the data pins of ``u_sequencer.rb_data``, with the hold check at the launch
-edge. The select loads only as a readback starts, when ``rb_count`` goes from
-0 to 1, and ``rb_data`` loads only once ``rb_count`` has reached 4.
-``make prove-readback`` proves this on ``wf_sequencer`` by k-induction from
-reset, with every input free, and the same proof fails for five periods. The
-select fans out to the readback multiplexers of all four lanes across the
-middle macro rows, and it was the worst path at global route on every build
-(run record spares-grt).
-
 The macro's Liberty model conditions the checks of the functional pins on
 ``MEN`` and those of the BIST pins on ``BIST_MEN``. Holding the idle port's
 enable at 0 by case analysis therefore makes func time the functional pins
