@@ -578,12 +578,13 @@ architecture is reviewed the same way and added here.
        it four. It crosses the middle macro rows to all four lanes and was
        the worst path at global route on every build (clean-4 -0.194 ns,
        both spare trials about -1.0 ns).
-     - A four-period multicycle path in func and bist, with the hold check
-       at the launch edge, proved on ``wf_sequencer`` by k-induction from
-       reset with free inputs.
-     - ``make prove-readback``, in CI; the five-period claim fails with a
-       trace from reset, and so does a copy of the RTL that loads
-       ``rb_data`` at ``rb_count`` 2. Run record spares-grt (dev8).
+     - Tried and not taken. A four-period multicycle path in func and bist,
+       proved on ``wf_sequencer`` by k-induction from reset (the five-period
+       claim failed with a trace from reset), moved the miss to the readback
+       data path, which shares the multiplexers and has one period: clean-6
+       read -2.499 ns after routing against clean-5's -0.468 ns without it.
+       The select stays a single-cycle path.
+     - Run record spares-grt (dev8, clean-6, clean-5).
    * - 50
      - minor
      - Found while writing that proof: the five-period trace shows the

@@ -126,4 +126,30 @@ Decision
 Two release candidates were started, each one ``make signoff`` from a clean checkout into an
 empty build folder at eight threads: clean-5 on 8a733b1, which repeats dev7 and reads -1.007 ns
 at global route, and clean-6 on 2cbcaf4 with the four-period readback select, started after
-dev8's first session. The one that signs off at the targets becomes release 1.2.
+dev8's first session. Both repeat their trials exactly up to global route (clean-6 equals dev8
+at eight threads as at six).
+
+After detailed routing, on the extraction at the start of the first ECO round:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - WNS, TNS
+     - Worst endpoint
+   * - clean-4 (no spares)
+     - -0.528 ns, -2.814 ns
+     - ``u_sequencer.rb_data``
+   * - clean-5 (spares)
+     - -0.468 ns, -2.153 ns
+     - ``gen_lane[0].u_lane.acc_q[31]``
+   * - clean-6 (spares, four-period select)
+     - -2.499 ns, -19.832 ns
+     - ``u_sequencer.rb_data[10]`` from lane 1's coefficient bank ``rd_data_q[10]``
+
+With the select relaxed, the repairs before routing no longer strengthened the readback
+multiplexers that the select and the data share, and the data path, which really has one
+period, was left 2.5 ns short. The ECO rounds recovered about 0.6 ns on clean-4, so clean-6 was
+stopped in its first ECO round. The exception and its proof were taken out again (6b44610), and
+clean-5 goes on as the release candidate. Global route read clean-5 1.0 ns worse than clean-4,
+but the extraction after routing reads it 0.06 ns better.

@@ -43,9 +43,10 @@ Release 1.2 is in progress. Since cde030f the block carries 74 groups of spare c
 metal-only changes (specification, section Spare cells; ce1ee26, checked by `make
 check-spares`), the hand-off carries parasitics at each corner's RC, a table of the worst paths
 under both standard-cell Liberty revisions, a comparison of the abstract LEF with the GDS and the
-spare table (8a733b1), and the readback select is timed over its four core periods with a formal
-proof (2cbcaf4, `make prove-readback`). None of this is in clean-4. Two clean builds are running:
-clean-5 on 8a733b1 and clean-6 on 2cbcaf4 (run record spares-grt).
+spare table (8a733b1). None of this is in clean-4. The clean build clean-5 on 8a733b1 is
+running. A four-period exception on the readback select (2cbcaf4, with a formal proof) made the
+routed layout worse and was taken out again (6b44610; run record spares-grt), so HEAD differs
+from 8a733b1 in the documents only.
 
 
 | Target (specification) | Limit | Measured | Run |
