@@ -279,3 +279,22 @@ has run.
      - not run
      - not recorded
      - :doc:`spares-grt`
+   * - clean-5 (09:30 to 13:02), ``make signoff`` on 8a733b1 at eight threads from a clean checkout into an empty build folder; stopped in the first ECO round
+     - first ECO round, 28 routing shorts on ``_047123_``
+     - -0.468 (extraction after detailed routing)
+     - -2.153
+     - 0.000 (global route)
+     - 0
+     - 0 after detailed routing; 28 in the ECO round
+     - not recorded
+     - :doc:`clean-5`
+   * - clean-6 (10:12 to 12:17), ``make signoff`` on 2cbcaf4 with the four-period readback select; stopped after detailed routing
+     - detailed route
+     - -2.499 (extraction after detailed routing)
+     - -19.832
+     - 0.000 (global route)
+     - 0
+     - 0 after detailed routing
+     - not recorded
+     - :doc:`clean-5`
+

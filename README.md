@@ -39,15 +39,17 @@ extraction of their own corner (the views stage only, nothing that sign-off read
 `make check-clocks` read the extraction at each corner's RC (13884fc; its figures in the table
 come from clean-4's database), and the documents.
 
-Release 1.2 is in progress. Since cde030f the block carries 74 groups of spare cells for
+Release 1.2 is not reached. Since cde030f the block carries 74 groups of spare cells for
 metal-only changes (specification, section Spare cells; ce1ee26, checked by `make
-check-spares`), the hand-off carries parasitics at each corner's RC, a table of the worst paths
-under both standard-cell Liberty revisions, a comparison of the abstract LEF with the GDS and the
-spare table (8a733b1). None of this is in clean-4. The clean build clean-5 on 8a733b1 is
-running. A four-period exception on the readback select (2cbcaf4, with a formal proof) made the
-routed layout worse and was taken out again (6b44610; run record spares-grt), so HEAD differs
-from 8a733b1 in the documents only.
-
+check-spares`), and the hand-off carries parasitics at each corner's RC, a table of the worst
+paths under both standard-cell Liberty revisions, a comparison of the abstract LEF with the GDS
+and the spare table (8a733b1). None of this is in clean-4, and none of it has been through a
+whole clean build. The clean build clean-5 on 8a733b1 was stopped in its first ECO round, whose
+detailed route left 28 shorts between the readback select net and the Metal5 straps over two
+coefficient banks (run record clean-5). A four-period exception on the readback select
+(2cbcaf4, with a formal proof) made the routed layout worse (clean-6, -2.499 ns after routing)
+and was taken out again (6b44610; run record spares-grt), so HEAD differs from 8a733b1 in the
+documents only. The targets table still gives clean-4's figures.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -161,6 +163,14 @@ revisions (`scripts/lib_revisions.tcl`), the abstract LEF compared with the GDS
 with a generated manifest, into `build/handoff`. The integration notes (`doc/integration.rst`)
 describe each item.
 
+## Release 1.2
+
+Release 1.2 is to add the spare cells and hand-off views true to their corners (the
+parasitics at each corner's RC, models written on them, the Liberty revision table, the
+abstract checked against the GDS and the spare table). It is not released: its clean build
+clean-5 stopped in the first ECO round (run record clean-5), and no build with the spares has
+reached sign-off. Release 1.1 stays the signed-off release.
+
 ## Release 1.1
 
 Release 1.1 is commit 13faaa8 with the clean build clean-4, and it is **signed off**: the
@@ -179,10 +189,38 @@ HANDOFF_RUN=clean-4 HANDOFF_COMMIT=13faaa8` (HANDOFF PASS, 14 files) collected:
 | `windflower_anc_pin_order.cfg`, `_pins.csv` | pin order and pin table | 1,055, 12,259 |
 | `windflower_anc_ir_func.txt`, `_ir_shift.txt` | IR reports at 1.25 times power (func: VDD 7.89 mV, VSS 7.10 mV; shift: VDD 3.30 mV, VSS 2.90 mV) | 1,384, 1,085 |
 
+Release 1.1 has no spare cells, so any logic change after the masks needs every layer again.
+Its Liberty models were written on the nominal extraction, which makes the slow corner's
+clock-to-output arcs 0.060 to 0.315 ns faster than sign-off's extraction reads them. Its SPEF
+is the nominal extraction only, and its abstract LEF was never compared with the GDS.
+
 Release 1.0 (commit 98b3122, clean build clean-1) was not signed off: its sign-off run ended
 SIGNOFF OPEN and its `--release` run SIGNOFF FAIL on setup slack.
 
 ## Open items
+
+- Release 1.2: the flow with the spare cells (8a733b1) stops in its first ECO round on 28
+  routing shorts of one rerouted net (`_047123_`, the readback select after its
+  `sg13g2_inv_16` in the channel crossing) against the Metal5 straps over the coefficient banks
+  of lanes 1 and 2 (run record clean-5). A retry of such nets with a fresh global route each was
+  written and tried from clean-5's routed database (dev9); it is not part of the flow. Every
+  item of the spare and hand-off work is built and checked on trial databases only: `make
+  check-spares` passed on every trial database up to global route, sign-off's structure, equiv,
+  rtl and crossings passed on a scratch copy of clean-4's layout with the spares added, and
+  the hand-off scripts were run on the release 1.1 layout with the newer views (run record
+  spares-grt).
+- The spares cost the tree 0.06 to 0.10 ns of insertion (2.840 ns against clean-4's 2.738 ns in
+  the tree report) and 0.06 ns of skew (0.399 against 0.337 ns), within the limits; the final
+  figures are not measured.
+- Global route's final session swings by more than a nanosecond between runs whose inputs differ
+  little (-0.194, -1.059, -1.007 and -1.962 ns), while the extraction after routing read clean-5
+  0.06 ns better than clean-4. The readback multiplexers across the middle macro rows are the
+  worst paths there.
+- Nothing stops a frame start or a memory clear once a readback has started, and whether the
+  word that `rb_data` takes four cycles later can then come from another read was not checked
+  (review row 50).
+- The abstract's one TopMetal2 obstruction covers the 32 supply pin straps on that layer; not
+  tried with a chip router (review row 51).
 
 - With the resets held at 1 in capture, scan does not test the reset nets or the
   synchronizer bypass in test mode.
@@ -194,10 +232,12 @@ SIGNOFF OPEN and its `--release` run SIGNOFF FAIL on setup slack.
   clones was tried on clean-4's routed database: the flow's readings improved, but sign-off read
   +0.013 ns and one register output 0.3 fF over its capacitance limit, so the swaps stay.
 - The flow and the project's checks read the kit's standard-cell Liberty (revision 0.1.4);
-  sign-off reads the flow platform's copy (revision 0.1.3). On clean-3's final database with
-  sign-off's parasitics the kit's revision reads the worst setup path 0.145 ns slower and the worst
-  fast hold 0.018 ns tighter, so the flow repairs against the more pessimistic library there
-  (run record eco-swap); the two have not been compared path by path.
+  sign-off reads the flow platform's copy (revision 0.1.3). On the release 1.1 layout with
+  sign-off's parasitics the kit's revision reads the ten worst setup endpoints 0.145 to 0.146 ns
+  slower and the ten worst fast hold endpoints 0.018 to 0.022 ns tighter
+  (`scripts/lib_revisions.tcl`, integration notes, section Standard-cell Liberty revisions), so
+  a chip team that times release 1.1 with the kit's revision reads -0.077 ns of setup on 16
+  endpoints.
 - Release 1.1's timing models were written on the nominal extraction; since 277486c each
   model is written on its corner's extraction (on clean-4's database: slow
   clock-to-output +0.060 to +0.315 ns, fast -0.124 to -0.024 ns), but no clean build has run
