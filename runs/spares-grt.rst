@@ -150,6 +150,6 @@ After detailed routing, on the extraction at the start of the first ECO round:
 With the select relaxed, the repairs before routing no longer strengthened the readback
 multiplexers that the select and the data share, and the data path, which really has one
 period, was left 2.5 ns short. The ECO rounds recovered about 0.6 ns on clean-4, so clean-6 was
-stopped in its first ECO round. The exception and its proof were taken out again (6b44610), and
+stopped in its first ECO round. The exception and its proof were taken out again (c9e552f), and
 clean-5 goes on as the release candidate. Global route read clean-5 1.0 ns worse than clean-4,
 but the extraction after routing reads it 0.06 ns better.

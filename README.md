@@ -48,7 +48,7 @@ whole clean build. The clean build clean-5 on 8a733b1 was stopped in its first E
 detailed route left 28 shorts between the readback select net and the Metal5 straps over two
 coefficient banks (run record clean-5). A four-period exception on the readback select
 (2cbcaf4, with a formal proof) made the routed layout worse (clean-6, -2.499 ns after routing)
-and was taken out again (6b44610; run record spares-grt), so HEAD differs from 8a733b1 in the
+and was taken out again (c9e552f; run record spares-grt), so HEAD differs from 8a733b1 in the
 documents only. The targets table still gives clean-4's figures.
 
 | Target (specification) | Limit | Measured | Run |
