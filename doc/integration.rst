@@ -631,8 +631,9 @@ block.
 Spare cells
 -----------
 
-The block carries 74 groups of spare cells for metal-only changes after the
-masks are made (specification, section Spare cells). Each group holds two
+From commit ce1ee26 on, the block carries 74 groups of spare cells for
+metal-only changes after the masks are made (specification, section Spare
+cells). Release 1.1 has none, and no build with them has been released. Each group holds two
 inverters, a NAND2, a NOR2, an AND2, an OR2, an XOR2, a 2:1 mux, an AOI21, an
 OAI21, an ``sg13g2_buf_8``, two scan flops (``sg13g2_sdfrbpq_1``) and two
 antenna diodes, with their own tie cells. The inputs are tied and the outputs
