@@ -59,10 +59,40 @@ clean-6 repeats dev8 up to global route (-1.962 ns). After detailed routing it r
 (TNS -19.832 ns) on the readback data path (``gen_lane[1]`` coefficient bank ``rd_data_q[10]``
 to ``rb_data[10]``), and it was stopped there (run record spares-grt).
 
+Retry of the nets with markers (dev9)
+-------------------------------------
+
+dev9 took clean-5's routed database and ran the first ECO round again with two changes to the
+round's routing (kept in no commit): each detailed route was capped at 24 iterations, and each
+net named in the router's markers was given a global route of its own (one pin taken off and put
+back inside an incremental global route, its wire destroyed) and routed again, up to twice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Route
+     - Markers
+     - Nets
+   * - first detailed route, 24 iterations
+     - 106
+     - ``_047123_`` (94, against the Metal5 straps), ``net9284`` (12)
+   * - first retry, after 23 iterations
+     - 200
+     - the same two
+   * - clean-5's first detailed route, 60 iterations
+     - 28
+     - ``_047123_``
+
+The fresh global route sent the net the same way, and the router did worse on it, so dev9 was
+stopped and the change was not taken. The cause is that the round reroutes the select net
+through the channel crossing between the rows of lanes 1 and 2, where the 159 clock nets with the
+trunk's rule, which every round routes again whole, compete for the same tracks. Where the
+routing stage's own route of that net was clean, the round could keep it.
+
 What is open
 ------------
 
 Release 1.2 was not reached in this session. The flow at 8a733b1 with the spares cannot finish
-the first ECO round. A retry of the nets left with markers, each with a fresh global route of
-its own, was written for the ECO round and tried from clean-5's routed database (dev9). Its
-result is given below if it finished, and it is not yet part of the flow.
+the first ECO round. The next attempts are to keep the routing stage's wires of nets that only
+had a load resized, or to route the trunk-rule clock nets ahead of the touched signal nets, and
+then one clean build of the commit that carries the fix.

@@ -297,4 +297,13 @@ has run.
      - 0 after detailed routing
      - not recorded
      - :doc:`clean-5`
+   * - dev9, clean-5's routed database, first ECO round with capped detailed routes and a retry of the nets with markers; stopped
+     - first ECO round
+     - not read
+     - not read
+     - not read
+     - not run
+     - 106, then 200 after the retry
+     - not recorded
+     - :doc:`clean-5`
 

@@ -202,8 +202,8 @@ SIGNOFF OPEN and its `--release` run SIGNOFF FAIL on setup slack.
 - Release 1.2: the flow with the spare cells (8a733b1) stops in its first ECO round on 28
   routing shorts of one rerouted net (`_047123_`, the readback select after its
   `sg13g2_inv_16` in the channel crossing) against the Metal5 straps over the coefficient banks
-  of lanes 1 and 2 (run record clean-5). A retry of such nets with a fresh global route each was
-  written and tried from clean-5's routed database (dev9); it is not part of the flow. Every
+  of lanes 1 and 2 (run record clean-5). A retry of such nets with a fresh global route each,
+  tried from clean-5's routed database (dev9), went from 106 to 200 markers and was not taken. Every
   item of the spare and hand-off work is built and checked on trial databases only: `make
   check-spares` passed on every trial database up to global route, sign-off's structure, equiv,
   rtl and crossings passed on a scratch copy of clean-4's layout with the spares added, and
