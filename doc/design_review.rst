@@ -605,6 +605,20 @@ architecture is reviewed the same way and added here.
      - None in this release. Listed as open, and stated in the integration
        notes (section What was not checked).
      - Not tried with a chip router.
+   * - 52
+     - serious
+     - Found in run clean-5: with the spares in, the first ECO round resizes
+       the buffers that the readback select (``_047123_``, after its
+       ``sg13g2_inv_16`` in the channel crossing between the rows of lanes 1
+       and 2) drives, routes the net again, and the router takes it over two
+       coefficient banks on Metal5 against the straps. 28 shorts were left
+       after 60 iterations, and the round fails on any marker, so the
+       release build cannot finish.
+     - None yet. A fresh global route for each net with markers (dev9) made
+       it worse (106 to 200 markers). Keeping the routing stage's wire of a
+       net whose only change is a resized load, or routing the trunk-rule
+       clock nets before the touched signal nets, is still to be tried.
+     - Run record clean-5. Open, and release 1.2 waits on it.
 
 The review also worked through these items and found them sound. The frame
 budget was 252 of 260 cycles and the latency about 144 of 160 cycles, and the
