@@ -209,6 +209,11 @@ SIGNOFF OPEN and its `--release` run SIGNOFF FAIL on setup slack.
   rtl and crossings passed on a scratch copy of clean-4's layout with the spares added, and
   the hand-off scripts were run on the release 1.1 layout with the newer views (run record
   spares-grt).
+- `make handoff` with its new steps has not run end to end. Its corner parasitics, Liberty
+  revision table and SDC checks ran in a scratch folder on the release 1.1 layout with the
+  newer views; `make check-lef-gds` passed on that layout (and failed on a moved pin, a missing
+  pin and a shrunk obstruction); `make check-spares` passed on trial databases up to global
+  route only, since no final database with spares exists.
 - The spares cost the tree 0.06 to 0.10 ns of insertion (2.840 ns against clean-4's 2.738 ns in
   the tree report) and 0.06 ns of skew (0.399 against 0.337 ns), within the limits; the final
   figures are not measured.
