@@ -27,6 +27,7 @@ folder, at the Makefile's default of eight threads, from 23:17 to 03:04. Its sig
 (`--record`) ends **SIGNOFF PASS** (30 checks pass; frozen, rebuilt, levels and record do not
 apply), and `make checks` passes. `signoff run ... --release` on the same build ends **SIGNOFF
 PASS** (31 checks pass, record among them). The pending list is empty. This is release 1.1.
+HEAD is not signed off: its flow adds spare cells and has not yet finished a build (below).
 
 Clean-4 repeats clean-3 byte for byte (the flow's reports, the final DEF and the layout picture),
 and every sign-off figure but the bench's run time is clean-3's. Clean-3 had been resumed at the
