@@ -69,7 +69,36 @@ foreach inst [$block getInsts] {
     dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
+# The incremental route takes a net as changed only where its pins moved since the route started, and the
+# chain removal came before that start: the merged nets would keep their old guides. In clean-5 the readback
+# select (_047123_) lost two rebuffer cells, took over loads in both bands beyond the lane 1 and 2 macro rows,
+# and kept guides that reached only its old loads in band A; the detailed route took it across two coefficient
+# banks on Metal5 against the straps and left 28 shorts after 60 iterations. One load of each merged net is
+# therefore held off it while the incremental route starts, and connected again inside it. A merged net with
+# fewer than three pins cannot be held so (one pin is no net to the router), and is counted.
+set held {}
+set unheld 0
+dict for {name unused} $chain_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength [$net getITerms]] < 3 || [llength $loads] == 0} {
+        incr unheld
+        continue
+    }
+    set iterm [lindex $loads end]
+    $iterm disconnect
+    lappend held $iterm $net
+}
 global_route -start_incremental
+foreach {iterm net} $held {
+    $iterm connect $net
+}
+if {$::env(ECO_FIRST)} {
+    puts "eco: [expr {[llength $held] / 2}] merged nets given new global routes, $unheld with fewer than three pins kept their guides"
+}
 # The first round mends the clock tree's far sinks and full nets (eco_clock.tcl) ahead of its repair.
 if {$::env(ECO_FIRST)} {
     source [file join [file dirname [info script]] eco_clock.tcl]
