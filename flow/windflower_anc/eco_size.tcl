@@ -509,15 +509,8 @@ foreach net [$block getNets] {
 global_route -end_incremental
 set drc_file $build_dir/eco_size_${mode}_drc.rpt
 detailed_route -output_drc $drc_file -verbose 1
-set antenna_rounds 0
-while {[check_antennas] > 0 && $antenna_rounds < 3} {
-    incr antenna_rounds
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
-    check_placement -verbose
-    global_connect
-    detailed_route -output_drc $drc_file -verbose 1
-}
-set antenna_nets [check_antennas]
+source [file join [file dirname [info script]] eco_antennas.tcl]
+lassign [eco_antenna_rounds $block $drc_file $build_dir/eco_size_${mode}_antennas.txt eco_size] antenna_rounds antenna_nets
 set markers 0
 if {[file exists $drc_file]} {
     set handle [open $drc_file]
