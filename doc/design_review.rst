@@ -614,11 +614,41 @@ architecture is reviewed the same way and added here.
        coefficient banks on Metal5 against the straps. 28 shorts were left
        after 60 iterations, and the round fails on any marker, so the
        release build cannot finish.
-     - None yet. A fresh global route for each net with markers (dev9) made
-       it worse (106 to 200 markers). Keeping the routing stage's wire of a
-       net whose only change is a resized load, or routing the trunk-rule
-       clock nets before the touched signal nets, is still to be tried.
-     - Run record clean-5. Open, and release 1.2 waits on it.
+     - Cause found in the round's own guides: the round removes the
+       rebuffer chains before its incremental global route starts, and the
+       incremental route takes a net as changed only where its pins moved
+       after that start. ``_047123_`` had lost two rebuffer cells and taken
+       over loads in both bands, and kept guides that reached only its old
+       loads in band A (written out and read). Since 83b6293 one load of
+       each merged net is held off it while the incremental route starts
+       and connected again inside it; the net then gets guides to all eight
+       pins. On clean-5's routed database (dev10) the first round's detailed
+       route ended with 0 markers, and its two antenna rounds as well. A
+       fresh global route for each net with markers (dev9) had made it worse
+       (106 to 200 markers).
+     - Run records clean-5 and clean-7. Fixed in 83b6293; closed by the
+       release build only if it routes clean there too.
+   * - 53
+     - serious
+     - Found in run dev10 (clean-5's routed database with 83b6293): the
+       second functional ECO round failed on one antenna net. Its repair
+       had made ``net14423`` (a repair buffer to the BIST background
+       registers of five banks), the router ran it 102 um along the halo of
+       lane 2's coefficient bank on Metal1, and that register read 315
+       against 200 on Metal2. Three rounds each put a diode 45 to 70 um
+       above it, joined through Metal3, which does not protect Metal2. The
+       same round on clean-7 (83b6293 at eight threads) had the same inputs
+       (-1.259 ns before it, as in dev10).
+     - Since 9d3ab0d a net that still breaks the rule after a round gave it
+       diodes gets a new global route with no Metal1 capacity and is routed
+       again whole (flow, ``eco_antennas.tcl``), in the ECO rounds and the
+       sizing stage. Routed again so, the net had no violation; routed
+       again with Metal1 it read 303. The global router counts Metal1 as a
+       routing layer everywhere, and the macro halos leave it free: the
+       routed database holds 54,574 um of Metal1 in them, runs of up to
+       616 um. The routing stage itself is unchanged.
+     - Run record clean-7. Fixed for the ECO stages; the Metal1 in the
+       halos stays, and is listed as open.
 
 The review also worked through these items and found them sound. The frame
 budget was 252 of 260 cycles and the latency about 144 of 160 cycles, and the
