@@ -307,3 +307,30 @@ has run.
      - not recorded
      - :doc:`clean-5`
 
+   * - dev10, clean-5's routed database with 83b6293 (merged nets get new guides), ECO rounds at six threads
+     - second ECO round, one antenna net left
+     - -1.259 (extraction after the first round)
+     - -28.495
+     - not read
+     - not run
+     - 0 in both rounds
+     - not recorded
+     - :doc:`clean-7`
+   * - clean-7 (14:27 to 16:30), ``make signoff`` on 83b6293 at eight threads from a clean checkout into an empty build folder; stopped in the second ECO round
+     - first ECO round
+     - -1.259 (extraction after the first round), as dev10
+     - -28.495
+     - 0.000 (global route)
+     - 0
+     - 0 after detailed routing and the first round
+     - not recorded
+     - :doc:`clean-7`
+   * - dev12, clean-7's first round, then 9d3ab0d (antenna nets routed again without Metal1) at six threads to the final database
+     - final database; sign-off timing, clocks and electrical; project checks
+     - +0.412 (func and bist, sign-off)
+     - 0.000
+     - +0.074 (fast, shift and capture)
+     - 0
+     - 0 after every ECO stage
+     - not recorded
+     - :doc:`clean-7`

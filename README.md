@@ -40,17 +40,21 @@ extraction of their own corner (the views stage only, nothing that sign-off read
 `make check-clocks` read the extraction at each corner's RC (13884fc; its figures in the table
 come from clean-4's database), and the documents.
 
-Release 1.2 is not reached. Since cde030f the block carries 74 groups of spare cells for
+Release 1.2 is not reached yet. Since cde030f the block carries 74 groups of spare cells for
 metal-only changes (specification, section Spare cells; ce1ee26, checked by `make
 check-spares`), and the hand-off carries parasitics at each corner's RC, a table of the worst
 paths under both standard-cell Liberty revisions, a comparison of the abstract LEF with the GDS
-and the spare table (8a733b1). None of this is in clean-4, and none of it has been through a
-whole clean build. The clean build clean-5 on 8a733b1 was stopped in its first ECO round, whose
-detailed route left 28 shorts between the readback select net and the Metal5 straps over two
-coefficient banks (run record clean-5). A four-period exception on the readback select
-(2cbcaf4, with a formal proof) made the routed layout worse (clean-6, -2.499 ns after routing)
-and was taken out again (c9e552f; run record spares-grt), so HEAD differs from 8a733b1 in the
-documents only. The targets table still gives clean-4's figures.
+and the spare table (8a733b1). None of this is in clean-4. The clean build clean-5 on 8a733b1
+stopped in its first ECO round on 28 shorts of the readback select net against the Metal5
+straps (run record clean-5). Its cause was the round's own guides: the round took out the
+rebuffer chains before its incremental global route started, so the merged nets kept their
+old guides (83b6293 gives them new ones). The second round then failed on one antenna net that
+the router ran along a macro halo on Metal1 (9d3ab0d routes such a net again whole without
+Metal1). On dev12 (clean-7's first ECO round, then 9d3ab0d) sign-off's timing checks pass with
++0.412 ns of setup in func and bist and every project check passes; those are not a release
+build's figures (run record clean-7). The release build clean-8, one `make signoff` on 9d3ab0d
+from a clean checkout into an empty build folder at eight threads, started at 16:31 and is not
+finished at this commit. The targets table still gives clean-4's figures.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -168,9 +172,10 @@ describe each item.
 
 Release 1.2 is to add the spare cells and hand-off views true to their corners (the
 parasitics at each corner's RC, models written on them, the Liberty revision table, the
-abstract checked against the GDS and the spare table). It is not released: its clean build
-clean-5 stopped in the first ECO round (run record clean-5), and no build with the spares has
-reached sign-off. Release 1.1 stays the signed-off release.
+abstract checked against the GDS and the spare table). It is not released at this commit:
+clean-5 (8a733b1) stopped in its first ECO round, clean-7 (83b6293) was stopped when its
+second round was shown to fail as dev10's had (run record clean-7), and the release build
+clean-8 (9d3ab0d) is running. Release 1.1 stays the signed-off release.
 
 ## Release 1.1
 
@@ -200,21 +205,21 @@ SIGNOFF OPEN and its `--release` run SIGNOFF FAIL on setup slack.
 
 ## Open items
 
-- Release 1.2: the flow with the spare cells (8a733b1) stops in its first ECO round on 28
-  routing shorts of one rerouted net (`_047123_`, the readback select after its
-  `sg13g2_inv_16` in the channel crossing) against the Metal5 straps over the coefficient banks
-  of lanes 1 and 2 (run record clean-5). A retry of such nets with a fresh global route each,
-  tried from clean-5's routed database (dev9), went from 106 to 200 markers and was not taken. Every
-  item of the spare and hand-off work is built and checked on trial databases only: `make
-  check-spares` passed on every trial database up to global route, sign-off's structure, equiv,
-  rtl and crossings passed on a scratch copy of clean-4's layout with the spares added, and
-  the hand-off scripts were run on the release 1.1 layout with the newer views (run record
-  spares-grt).
+- Release 1.2: the flow with the spare cells failed in its ECO rounds on 8a733b1 (shorts of a
+  merged net with stale guides, run record clean-5) and on 83b6293 (one antenna net on Metal1
+  along a macro halo, run record clean-7); both are fixed in 9d3ab0d, whose stages from the
+  second ECO round on ran on dev12 only. The release build clean-8 on 9d3ab0d is not finished at
+  this commit.
+- The global router counts Metal1 as a routing layer, and the macro halos, which hold no
+  cells, leave it free: clean-5's routed database has 54,574 um of Metal1 in the halos, in runs
+  of up to 616 um. Such runs make antenna violations that diodes joined through higher metal do
+  not mend. The ECO stages now route such a net again without Metal1; the routing stage still
+  uses the halos (review row 53).
 - `make handoff` with its new steps has not run end to end. Its corner parasitics, Liberty
   revision table and SDC checks ran in a scratch folder on the release 1.1 layout with the
   newer views; `make check-lef-gds` passed on that layout (and failed on a moved pin, a missing
-  pin and a shrunk obstruction); `make check-spares` passed on trial databases up to global
-  route only, since no final database with spares exists.
+  pin and a shrunk obstruction); `make check-spares` passed on dev12's final database (1,480
+  spares as planned).
 - The spares cost the tree 0.06 to 0.10 ns of insertion (2.840 ns against clean-4's 2.738 ns in
   the tree report) and 0.06 ns of skew (0.399 against 0.337 ns), within the limits; the final
   figures are not measured.
