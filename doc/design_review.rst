@@ -627,7 +627,7 @@ architecture is reviewed the same way and added here.
        fresh global route for each net with markers (dev9) had made it worse
        (106 to 200 markers).
      - Run records clean-5 and clean-7. Fixed in 83b6293; closed by the
-       release build only if it routes clean there too.
+       release build clean-8, whose first round routed with 0 markers.
    * - 53
      - serious
      - Found in run dev10 (clean-5's routed database with 83b6293): the
@@ -647,8 +647,9 @@ architecture is reviewed the same way and added here.
        routing layer everywhere, and the macro halos leave it free: the
        routed database holds 54,574 um of Metal1 in them, runs of up to
        616 um. The routing stage itself is unchanged.
-     - Run record clean-7. Fixed for the ECO stages; the Metal1 in the
-       halos stays, and is listed as open.
+     - Run record clean-7. Fixed for the ECO stages (clean-8 routed two
+       nets again so in its first round, then 0 antenna nets); the Metal1
+       in the halos stays, and is listed as open.
 
 The review also worked through these items and found them sound. The frame
 budget was 252 of 260 cycles and the latency about 144 of 160 cycles, and the

@@ -334,3 +334,12 @@ has run.
      - 0 after every ECO stage
      - not recorded
      - :doc:`clean-7`
+   * - clean-8 (16:31 to 19:41), ``make signoff`` on 9d3ab0d at eight threads from a clean checkout into an empty build folder; the release build of release 1.2
+     - sign-off: SIGNOFF PASS (recorded) and SIGNOFF PASS (``--release``); ``make checks`` passes
+     - +0.233 (func and bist, sign-off); +0.189 (shift output)
+     - 0.000
+     - +0.074 (fast, shift and capture)
+     - 0
+     - 0 (router, every ECO stage; sign-off DRC)
+     - 1,115,023
+     - :doc:`clean-7`

@@ -2,16 +2,16 @@ name,figure,value
 windflower_anc,bench_canceller_periods_20db,1260
 windflower_anc,bench_frame_cycles,254
 windflower_anc,bench_latency_cycles,145
-windflower_anc,cell_area_um2,1.0864e+06
+windflower_anc,cell_area_um2,1.11502e+06
 windflower_anc,core_area_um2,3.19363e+06
 windflower_anc,die_area_um2,3.29306e+06
-windflower_anc,excepted_endpoints,16028
+windflower_anc,excepted_endpoints,16032
 windflower_anc,exceptions,18
-windflower_anc,hold_slack_ns,0.079337
+windflower_anc,hold_slack_ns,0.07431
 windflower_anc,max_delays_ns,63.284
 windflower_anc,period_ns,7.142
-windflower_anc,power_mw,93.9372
-windflower_anc,setup_slack_ns,0.067934
+windflower_anc,power_mw,97.0792
+windflower_anc,setup_slack_ns,0.188857
 windflower_anc,synth_cells,58783
-windflower_anc,timed_endpoints,69615
-windflower_anc,wire_length_um,3.76298e+06
+windflower_anc,timed_endpoints,69765
+windflower_anc,wire_length_um,3.80147e+06

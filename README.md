@@ -15,73 +15,56 @@ in 16 chains over six staggered shift groups and memory BIST over all twelve mac
 
 ![routed design](runs/final.png)
 
-The routed design of the clean build clean-4: the four macro rows (reference, coefficient and
+The routed design of the release build clean-8: the four macro rows (reference, coefficient and
 filtered bank of each lane) flush with the east edge, the two logic bands between them with
 their Metal5 traffic, and the west column with the sequencer, sample path, bus slave and BIST.
 
 ## Status
 
-The design is **signed off** by the installed `signoff` command on the clean build clean-4 (run
-record clean-4): one `make signoff` on commit 13faaa8, from a clean checkout into an empty build
-folder, at the Makefile's default of eight threads, from 23:17 to 03:04. Its sign-off run
+The design is **signed off** by the installed `signoff` command on the clean build clean-8 (run
+record clean-7): one `make signoff` on commit 9d3ab0d, from a clean checkout into an empty build
+folder, at the Makefile's default of eight threads, from 16:31 to 19:41. Its sign-off run
 (`--record`) ends **SIGNOFF PASS** (30 checks pass; frozen, rebuilt, levels and record do not
-apply), and `make checks` passes. `signoff run ... --release` on the same build ends **SIGNOFF
-PASS** (31 checks pass, record among them). The pending list is empty. This is release 1.1.
-HEAD is not signed off: its flow adds spare cells and has not yet finished a build (below).
+apply), and `make checks`, `check-spares` among them, passes. `signoff run ... --release` on the
+same build (19:23 to 19:35, into its own folder) ends **SIGNOFF PASS** (31 checks pass, record
+among them). The pending list is empty. This is release 1.2: the block now carries 74 groups of
+spare cells for metal-only changes (specification, section Spare cells), and the hand-off
+carries parasitics and timing models true to each corner, the worst paths under both
+standard-cell Liberty revisions, the abstract LEF checked against the GDS and the spare table.
 
-Clean-4 repeats clean-3 byte for byte (the flow's reports, the final DEF and the layout picture),
-and every sign-off figure but the bench's run time is clean-3's. Clean-3 had been resumed at the
-sizing stage on a later commit; clean-4 shows the same result from one commit end to end.
-
-The figures below come from clean-4 (commit 13faaa8) unless another run is named. Commits after
-13faaa8 change the sizing stage's lookup of a port endpoint (run record eco-swap; clean-4's
-sizing window held no port, so its result is unchanged; c32ff92), write the timing views on an
-extraction of their own corner (the views stage only, nothing that sign-off reads; 277486c), make
-`make check-clocks` read the extraction at each corner's RC (13884fc; its figures in the table
-come from clean-4's database), and the documents.
-
-Release 1.2 is not reached yet. Since cde030f the block carries 74 groups of spare cells for
-metal-only changes (specification, section Spare cells; ce1ee26, checked by `make
-check-spares`), and the hand-off carries parasitics at each corner's RC, a table of the worst
-paths under both standard-cell Liberty revisions, a comparison of the abstract LEF with the GDS
-and the spare table (8a733b1). None of this is in clean-4. The clean build clean-5 on 8a733b1
-stopped in its first ECO round on 28 shorts of the readback select net against the Metal5
-straps (run record clean-5). Its cause was the round's own guides: the round took out the
-rebuffer chains before its incremental global route started, so the merged nets kept their
-old guides (83b6293 gives them new ones). The second round then failed on one antenna net that
-the router ran along a macro halo on Metal1 (9d3ab0d routes such a net again whole without
-Metal1). On dev12 (clean-7's first ECO round, then 9d3ab0d) sign-off's timing checks pass with
-+0.412 ns of setup in func and bist and every project check passes; those are not a release
-build's figures (run record clean-7). The release build clean-8, one `make signoff` on 9d3ab0d
-from a clean checkout into an empty build folder at eight threads, started at 16:31 and is not
-finished at this commit. The targets table still gives clean-4's figures.
+The figures below come from clean-8 (commit 9d3ab0d) unless another run is named. Commits after
+9d3ab0d change the documents only. Release 1.2 needed two fixes to the ECO stages, both found
+on the way to it: the first round's merged nets kept stale guides (83b6293; clean-5 had stopped
+there on 28 shorts), and a net that the router had run along a macro halo on Metal1 kept its
+antenna violation through three rounds of diodes (9d3ab0d; run record clean-7).
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at slow, 1.08 V, 125 C, 5% OCV | WNS >= 0, four modes, three corners | met: func and bist +0.068 ns at slow (`u_mbist.done_q` to `u_sequencer.u_sum[9]`), +1.799 typical, +2.493 fast; shift +0.176, +3.143, +4.804; capture +15.176, +17.485, +17.990 | clean-4 |
-| Hold and removal | >= 0 | met: func +0.276, +0.151, +0.079 ns (slow, typical, fast); bist +0.254, +0.139, +0.084; shift and capture +0.254, +0.139, +0.079 | clean-4 |
-| Cells | about 31,000 (estimate; locked ceiling 62,000) | 58,783 from synthesis (sign-off's count), 55,181 logic cells after the floorplan, 12 macros | clean-4 |
+| Setup at slow, 1.08 V, 125 C, 5% OCV | WNS >= 0, four modes, three corners; +0.050 ns in func and bist (release 1.1's bar) | met: func and bist +0.233 ns at slow (`u_mbist.bist_bg_q[0]` to lane 2's coefficient-bank `bist_bg_q[0]`), +1.718 typical, +2.449 fast; shift +0.189 (output to `ahb_hrdata[15]`), +3.154, +4.807; capture +15.189, +17.420, +17.962 | clean-8 |
+| Hold and removal | >= 0 | met: func +0.242, +0.170, +0.088 ns (slow, typical, fast); bist +0.239, +0.148, +0.081; shift and capture +0.239, +0.148, +0.074 | clean-8 |
+| Cells | about 31,000 (estimate; locked ceiling 62,000) | 58,783 from synthesis (sign-off's count), 55,181 logic cells after the floorplan, 12 macros; 73,943 placed cells with the tree, repair, ECO cells and the 1,480 spares | clean-8 |
 | Lane count | 4 or 5 | 4 (5 would be about 61,000 cells) | place-1 |
-| Outline, 3:2 at 53% | die and core 3:2, 53% | die 2,222.40 x 1,481.76 um (3,293,063 um2), core 2,188.80 x 1,459.08 um; 53.60% at the floorplan on this synthesis; 60.48% with the tree, repair and ECO cells at sign-off | clean-4 |
-| Frame work | <= 260 of 364 cycles | 254 (frame after a mic frame) | clean-4 (bench) |
-| Speaker latency | <= 160 cycles | 145 | clean-4 (bench) |
-| Canceller convergence | 20 dB within 2,515 periods (specification, section Step sizes) | 1,260 periods | clean-4 (bench) |
-| Scan chains | 16, within 5% | 16 chains of 424 or 425 flops (6,795 scan flops) | clean-4 |
-| Shift groups | >= 4, none over 25% | 6 groups of 975, 968, 968, 968, 1,447 and 1,469 flops; largest 21.6% (G5) | clean-4 |
-| Scan shift with staggered clocks | every chain | 16 of 16 chains pass, 5 lockup latches | clean-4, `make check-scan` |
-| Scan capture through the SRAM bypass | every macro input net | met on all four lanes: 182 of 200, 176 of 194, 179 of 194 and 180 of 196 forced pin nets observed; the other 18, 18, 15 and 16 are BIST data branches behind fan-out buffers, left to BIST | clean-4, `make check-capture` |
-| Hold buffers | < 8% of cell area | 2.80% (1,861 cells, 30,389 um2) | clean-4, `make check-hold` |
-| Core clock insertion | <= 3.0 ns | met: 2.653 ns at the latest sink at the slow corner (capacitance times 1.12), func and bist; 1.673 typical, 1.143 fast (times 0.88); sign-off's mean arrival 2.475 ns (`clk_core`) and 2.683 ns (`hclk`) | clean-4, `make check-clocks` at corner RC (run record clean-4) |
-| Clock skew | <= 0.6 ns, every sink, every mode, each shift group | met: 0.392 ns at the slow corner over every sink (func, bist), 0.247 typical, 0.174 fast; shift groups at slow G0 0.228, G1 0.102, G2 0.255, G3 0.258, G4 0.192, G5 0.181 ns | clean-4, `make check-clocks` at corner RC (run record clean-4) |
-| Clock slew | sign-off's clock slew limit (150 ps at typical) | met: 125.5 ps at the worst clock pin; sign-off's clock skew figure 0.432 ns, port skew 0.179 ns | clean-4 |
-| Static IR drop, func | <= 1.6% at the measured power (2% at 1.25 x) | 6.30 mV (0.52%) at 93.9 mW by sign-off | clean-4 |
-| Static IR drop, shift | <= 2% at 1.25 x power | VDD 3.30 mV (0.28%), VSS 2.90 mV (0.24%) at 1.25 x 43.46 mW | clean-4, `make check-ir` |
-| TopMetal2 spacing | 5 um beside wide lines | pass, 32 wide TopMetal2 shapes, no pair closer than 5 um over 50 um | clean-4, `make check-tm2` |
-| BIST on the final netlist | passes | gate-level bench, all runs on the synthesised and final netlists, pass | clean-4 (`gatesim`) |
-| Routing | no overflow, no DRC | global route 0 overflow; 0 router markers after detailed routing and every ECO stage; sign-off DRC 0 (2,637 s; macros as the kit's black boxes, density not checked), LVS, antennas and routing pass | clean-4 |
-| Electrical | slew, capacitance, fanout within the Liberty limits | met in every mode and corner | clean-4 |
-| Coverage | 90% of lines and branches | 98.8% of lines, 96.9% of branches | clean-4 |
-| Mutants | 85% of 30, 70% of 20 in control logic | 29 of 30, 20 of 20 | clean-4 |
+| Outline, 3:2 at 53% | die and core 3:2, 53% | die 2,222.40 x 1,481.76 um (3,293,063 um2), core 2,188.80 x 1,459.08 um; 53.6% at global placement on this synthesis without the spares (spares 2.46% of the placement's cell area); 61.38% with the tree, repair, ECO cells and spares at sign-off | clean-8; CI trial on 7074f95 for the placement figure |
+| Spare cells | about 1% to 2% of the standard-cell area, no site over about 150 um from a group | 1,480 cells in 74 groups of 20, 21,885 um2, 1.96% of 1,115,023 um2; largest distance to a group 137.2 um off the channel rows (250.8 um on the 20 um channel rows between the middle macro rows); spare flops G0 26, G1 18, G2 18, G3 18, G4 30, G5 38 | clean-8, `make check-spares` |
+| Frame work | <= 260 of 364 cycles | 254 (frame after a mic frame) | clean-8 (bench) |
+| Speaker latency | <= 160 cycles | 145 | clean-8 (bench) |
+| Canceller convergence | 20 dB within 2,515 periods (specification, section Step sizes) | 1,260 periods | clean-8 (bench) |
+| Scan chains | 16, within 5% | 16 chains of 424 or 425 flops (6,795 scan flops); the 148 spare flops are on no chain | clean-8 |
+| Shift groups | >= 4, none over 25% | 6 groups of 975, 968, 968, 968, 1,447 and 1,469 flops; largest 21.6% (G5) | clean-8 |
+| Scan shift with staggered clocks | every chain | 16 of 16 chains pass, 5 lockup latches | clean-8, `make check-scan` |
+| Scan capture through the SRAM bypass | every macro input net | met on all four lanes: 182 of 200, 179 of 195, 179 of 194 and 181 of 197 forced pin nets observed; the other 18, 16, 15 and 16 are BIST data branches behind fan-out buffers, left to BIST | clean-8, `make check-capture` |
+| Hold buffers | < 8% of cell area | 3.10% (2,108 cells, 34,423 um2) | clean-8, `make check-hold` |
+| Core clock insertion | <= 3.0 ns | met: 2.780 ns at the latest sink at the slow corner (capacitance times 1.12), func and bist; 1.764 typical, 1.205 fast (times 0.88); sign-off's mean arrival 2.585 ns (`clk_core`) and 2.673 ns (`hclk`) | clean-8, `make check-clocks` at corner RC |
+| Clock skew | <= 0.6 ns, every sink, every mode, each shift group | met: 0.430 ns at the slow corner over every sink (func, bist), 0.276 typical, 0.195 fast; shift groups at slow G0 0.228, G1 0.203, G2 0.240, G3 0.272, G4 0.214, G5 0.250 ns (fast 0.102 to 0.132, typical 0.140 to 0.175) | clean-8, `make check-clocks` at corner RC |
+| Clock slew | sign-off's clock slew limit (150 ps at typical) | met: 95.8 ps at the worst clock pin; sign-off's clock skew figure 0.441 ns, port skew 0.189 ns | clean-8 |
+| Static IR drop, func | <= 1.6% at the measured power (2% at 1.25 x) | VDD 8.35 mV (0.70%), VSS 5.48 mV (0.46%) at 97.08 mW by sign-off | clean-8 |
+| Static IR drop, shift | <= 2% at 1.25 x power | VDD 3.78 mV (0.32%), VSS 2.79 mV (0.23%) at 1.25 x 44.10 mW | clean-8, `make check-ir` |
+| TopMetal2 spacing | 5 um beside wide lines | pass, 32 wide TopMetal2 shapes, no pair closer than 5 um over 50 um | clean-8, `make check-tm2` |
+| BIST on the final netlist | passes | gate-level bench, all runs on the synthesised and final netlists, pass | clean-8 (`gatesim`) |
+| Routing | no overflow, no DRC | global route 0 overflow; 0 router markers after detailed routing and every ECO stage; sign-off DRC 0 (1,874 s; macros as the kit's black boxes, density not checked), LVS, antennas and routing pass | clean-8 |
+| Electrical | slew, capacitance, fanout within the Liberty limits | met in every mode and corner | clean-8 |
+| Coverage | 90% of lines and branches | 98.8% of lines, 96.9% of branches | clean-8 |
+| Mutants | 85% of 30, 70% of 20 in control logic | 29 of 30, 20 of 20 | clean-8 |
 
 ## Tests
 
@@ -113,7 +96,7 @@ and then the project's own checks (`make checks`):
 
 All eight bench runs (`test=strobes`, `ahb`, `resets`, `testmode`, `workload`, `impulse`,
 `bist`, `canceller`) pass against the reference model bit for bit, also on the synthesised
-and final netlists. Together they took 65 s in clean-4's sign-off run (111 s in clean-3's, beside other runs), over
+and final netlists. Together they took 78 s in clean-8's sign-off run (65 s in clean-4's, 111 s in clean-3's), over
 the 40 s that sign-off suggests, because the canceller's convergence run alone takes about 49 s.
 `test=impulse` puts the control-filter sum just above and then just below a rounding boundary
 for 12 frames each, so that a lane sum off by 8 or more moves the speaker sample. The one
@@ -147,11 +130,11 @@ installs the Debian packages it uses.
 does it all. Every stage keeps a hash of its inputs and is redone only when their content
 changes. The routed database goes through ECO rounds (`ECO_MODES`, by default functional,
 functional and capture) and a sizing stage before the final stage; `ECO_MODES=` (empty) skips
-both. At eight threads clean-4 took 4 minutes to placement, 9 for the clock tree, 24 for the
-two global-route sessions, 47 for detailed routing, 43 for the three ECO rounds, 22 for the
-sizing stage and 3 for the final stage, GDS, views and mode constraints (2 hours 32 minutes
-to the GDS), then 45 minutes for the sign-off run, most of it DRC (2,637 s), and 30 minutes for
-the project's checks: 3 hours 47 minutes in all.
+both. At eight threads clean-8 took 4 minutes to placement, 10 for the clock tree, 25 for the
+two global-route sessions, 41 for detailed routing, 37 for the three ECO rounds, 17 for the
+sizing stage and 3 for the final stage, GDS, views and mode constraints (2 hours 15 minutes
+to the GDS), then 36 minutes for the sign-off run, most of it DRC (1,874 s), and 18 minutes for
+the project's checks: 3 hours 10 minutes in all, beside other runs at six threads.
 
 ## Hand-off
 
@@ -170,12 +153,38 @@ describe each item.
 
 ## Release 1.2
 
-Release 1.2 is to add the spare cells and hand-off views true to their corners (the
-parasitics at each corner's RC, models written on them, the Liberty revision table, the
-abstract checked against the GDS and the spare table). It is not released at this commit:
-clean-5 (8a733b1) stopped in its first ECO round, clean-7 (83b6293) was stopped when its
-second round was shown to fail as dev10's had (run record clean-7), and the release build
-clean-8 (9d3ab0d) is running. Release 1.1 stays the signed-off release.
+Release 1.2 is commit 9d3ab0d with the clean build clean-8, and it is **signed off**: the
+recorded sign-off run (18:47 to 19:23) and `signoff run signoff/windflower_anc.toml --release`
+(19:23 to 19:35, into its own folder) both end SIGNOFF PASS, and `make checks` passes (run record
+clean-7). `make handoff HANDOFF_RUN=clean-8 HANDOFF_COMMIT=9d3ab0d` (19:42 to 19:50, HANDOFF PASS,
+19 files) collected:
+
+| File | Contents | Bytes |
+|---|---|---|
+| `windflower_anc.gds` | layout | 78,900,368 |
+| `windflower_anc.lef` | abstract | 417,021 |
+| `windflower_anc.v` | netlist without fill cells | 8,854,300 |
+| `windflower_anc.spef` | parasitics, nominal | 67,421,289 |
+| `windflower_anc_slow.spef`, `_fast.spef` | parasitics with the capacitance times 1.12 (slow) and 0.88 (fast), as sign-off takes them | 67,404,912, 67,444,287 |
+| `windflower_anc_slow.lib`, `_fast.lib` | timing models, each written on its own corner's extraction | 178,849, 178,850 |
+| `windflower_anc_{func,shift,capture,bist}.sdc` | standalone constraints by mode | 1,325,451, 1,010,362, 78,329, 1,325,331 |
+| `windflower_anc_pin_order.cfg`, `_pins.csv` | pin order and pin table | 1,055, 12,259 |
+| `windflower_anc_ir_func.txt`, `_ir_shift.txt` | IR reports at 1.25 times power (func: VDD 10.52 mV, VSS 6.94 mV; shift: VDD 3.78 mV, VSS 2.79 mV) | 1,401, 1,087 |
+| `windflower_anc_lib_revisions.txt` | worst setup (slow) and hold (fast) endpoints under Liberty 0.1.4 and 0.1.3: setup +0.160 against +0.233 ns, no endpoint below zero under either; hold +0.064 against +0.088 ns | 3,882 |
+| `windflower_anc_lef_gds.txt` | the abstract LEF compared with the GDS: LEF-GDS PASS | 1,215 |
+| `windflower_anc_spares.csv` | spare table read from the final layout, 1,480 cells | 80,195 |
+
+Spares: 74 groups of 20 cells (two `sg13g2_inv_2`, `nand2_1`, `nor2_1`, `and2_1`, `or2_1`,
+`xor2_1`, `mux2_1`, `a21oi_1`, `o21ai_1`, `buf_8`, two `sg13g2_sdfrbpq_1`, two `antennanp`, four
+`tielo`, one `tiehi`): 21 groups in each logic band and 32 in the west column, 1,480 cells,
+21,885 um2 (1.96% of the standard-cell area), no site farther than 137.2 um from a group off the
+channel rows. The 148 spare flops hang on the trees of shift groups G0 26, G1 18, G2 18, G3 18,
+G4 30 and G5 38. The procedure for a metal-only change is in the specification (section Spare
+cells); no such change is part of this release.
+
+What release 1.2 still lacks is listed under Open items: the routing stage runs Metal1 along
+the macro halos, the integration notes quote older runs outside the sections that name a later
+one, and the readback window against a frame start is not checked.
 
 ## Release 1.1
 
@@ -205,24 +214,16 @@ SIGNOFF OPEN and its `--release` run SIGNOFF FAIL on setup slack.
 
 ## Open items
 
-- Release 1.2: the flow with the spare cells failed in its ECO rounds on 8a733b1 (shorts of a
-  merged net with stale guides, run record clean-5) and on 83b6293 (one antenna net on Metal1
-  along a macro halo, run record clean-7); both are fixed in 9d3ab0d, whose stages from the
-  second ECO round on ran on dev12 only. The release build clean-8 on 9d3ab0d is not finished at
-  this commit.
 - The global router counts Metal1 as a routing layer, and the macro halos, which hold no
   cells, leave it free: clean-5's routed database has 54,574 um of Metal1 in the halos, in runs
   of up to 616 um. Such runs make antenna violations that diodes joined through higher metal do
-  not mend. The ECO stages now route such a net again without Metal1; the routing stage still
-  uses the halos (review row 53).
-- `make handoff` with its new steps has not run end to end. Its corner parasitics, Liberty
-  revision table and SDC checks ran in a scratch folder on the release 1.1 layout with the
-  newer views; `make check-lef-gds` passed on that layout (and failed on a moved pin, a missing
-  pin and a shrunk obstruction); `make check-spares` passed on dev12's final database (1,480
-  spares as planned).
-- The spares cost the tree 0.06 to 0.10 ns of insertion (2.840 ns against clean-4's 2.738 ns in
-  the tree report) and 0.06 ns of skew (0.399 against 0.337 ns), within the limits; the final
-  figures are not measured.
+  not mend. The ECO stages route such a net again without Metal1 (clean-8: two nets in the
+  first round); the routing stage still uses the halos (review row 53).
+- The spares cost the tree 0.13 ns of insertion (2.780 ns at slow against clean-4's 2.653 ns)
+  and 0.04 ns of skew (0.430 against 0.392 ns), within the limits, and 2.2 mW of clock power
+  (41.3 against 39.1 mW); hold cells rose from 2.80% to 3.10% of the cell area.
+- Power on the workload is 97.08 mW (clean-4: 93.94 mW), of which the clock network takes
+  41.3 mW and the registers 31.9 mW; not worked on in this release.
 - Global route's final session swings by more than a nanosecond between runs whose inputs differ
   little (-0.194, -1.059, -1.007 and -1.962 ns), while the extraction after routing read clean-5
   0.06 ns better than clean-4. The readback multiplexers across the middle macro rows are the
@@ -243,21 +244,18 @@ SIGNOFF OPEN and its `--release` run SIGNOFF FAIL on setup slack.
   clones was tried on clean-4's routed database: the flow's readings improved, but sign-off read
   +0.013 ns and one register output 0.3 fF over its capacitance limit, so the swaps stay.
 - The flow and the project's checks read the kit's standard-cell Liberty (revision 0.1.4);
-  sign-off reads the flow platform's copy (revision 0.1.3). On the release 1.1 layout with
-  sign-off's parasitics the kit's revision reads the ten worst setup endpoints 0.145 to 0.146 ns
-  slower and the ten worst fast hold endpoints 0.018 to 0.022 ns tighter
-  (`scripts/lib_revisions.tcl`, integration notes, section Standard-cell Liberty revisions), so
-  a chip team that times release 1.1 with the kit's revision reads -0.077 ns of setup on 16
-  endpoints.
-- Release 1.1's timing models were written on the nominal extraction; since 277486c each
-  model is written on its corner's extraction (on clean-4's database: slow
-  clock-to-output +0.060 to +0.315 ns, fast -0.124 to -0.024 ns), but no clean build has run
-  with it yet. `make check-clocks` likewise read the nominal extraction at every corner in
-  clean-4's own checks (`clk_core` 2.594 and 0.383 ns at slow); it now takes the capacitance
-  times 1.12 at slow and 0.88 at fast, as sign-off does, and on clean-4's database reads the
-  figures in the targets table.
+  sign-off reads the flow platform's copy (revision 0.1.3). On the release 1.2 layout the kit's
+  revision reads the worst setup endpoint 0.073 ns slower (+0.160 against +0.233 ns; the ten
+  worst differ by -0.073 to -0.220 ns) and the worst fast hold endpoint 0.024 ns tighter (+0.064
+  against +0.088 ns), with no endpoint below zero under either (hand-off,
+  `windflower_anc_lib_revisions.txt`). On the release 1.1 layout the kit's revision read -0.077
+  ns on 16 endpoints.
 - The ECO rounds judge the buffers that they insert without parasitics, so the sizing stage
-  repairs after them on the extracted wires (clean-4: -0.185 ns before sizing).
+  repairs after them on the extracted wires (clean-8: -0.516 ns before sizing, after -1.258 ns
+  on the first round's extraction; clean-4: -0.185 ns before sizing).
+- Most of the integration notes still quote clean-1's figures (their `|run|`) outside the
+  sections that name a later run; release 1.2's figures are in this README and run record
+  clean-7.
 - The bench runs take 65 to 111 s, over sign-off's suggested 40 s. The canceller's convergence
   run takes about 49 s of it and BIST about 14 s.
 - Global route takes 24 to 28 minutes (clean-3, clean-4) against 14 on clean-2; the cause is not
