@@ -413,7 +413,35 @@ port budgets' reference registers at each corner. ``make handoff`` writes the
 report into the folder (``windflower_anc_lib_revisions.txt``), with the worst
 10 endpoints of each check under 0.1.4 and their slack under 0.1.3.
 
-On the release 1.1 layout (run clean-4) the script gives the following.
+On the release 1.2 layout (run clean-8, in its hand-off) the script gives the
+following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 14 14 14
+
+   * - Check
+     - Worst endpoint under both revisions
+     - 0.1.4
+     - 0.1.3
+     - Difference
+   * - setup, slow
+     - ``gen_lane[2].u_lane.u_coef_bank.bist_bg_q[0]$_DFF_P_/D``
+     - +0.160 ns
+     - +0.233 ns
+     - -0.073 ns
+   * - hold, fast
+     - ``u_sample_in.smp_mic[12]$_DFFE_PN0P_/SCD``
+     - +0.064 ns
+     - +0.088 ns
+     - -0.024 ns
+
+Across the ten worst endpoints under 0.1.4 the difference is -0.073 to -0.220
+ns for setup and -0.019 to -0.024 ns for hold; no endpoint is below zero under
+either revision. With 0.1.3 the script gives sign-off's own worst func slacks
+for the run (+0.233 ns setup, +0.088 ns hold).
+
+On the release 1.1 layout (run clean-4) the script gave the following.
 
 .. list-table::
    :header-rows: 1
@@ -439,8 +467,8 @@ The kit's revision is the slower one on every listed path. Across the ten
 worst endpoints the difference is -0.145 to -0.146 ns for setup, all on bits
 of ``u_sequencer.u_sum``, and -0.018 to -0.022 ns for hold. With 0.1.3 the
 script gives sign-off's own worst slacks for the run (run record clean-4).
-With 0.1.4, 16 setup endpoints are below zero (-0.393 ns in total), and none
-with 0.1.3. A chip timer that reads the netlist and the SPEF files should take
+With 0.1.4, 16 setup endpoints were below zero there (-0.393 ns in total), and
+none with 0.1.3. A chip timer that reads the netlist and the SPEF files should take
 revision 0.1.3 to reproduce sign-off.
 
 Modes
