@@ -77,7 +77,7 @@ the flow through global placement with its checks (`make ci-place`: constraints 
 nothing, unconstrained endpoints, illegal macros, unconnected supplies), the early
 constraint check `signoff run ... --early` on the placed database, and
 `scripts/check_floorplan.py`, which holds the placed design to the floorplan and scan
-targets, the 3:2 ratio of die and core among them. It took 13 minutes on 6d639a3.
+targets, the 3:2 ratio of die and core among them. It took 8 minutes on 7074f95 (a trial of `.ci/run` from a clean clone with an empty HOME).
 
 `make signoff` runs outside CI. It rebuilds every result from a clean checkout to the GDS
 and the hand-off views, runs the whole sign-off with `--record` (into `runs/signoff.csv`)
