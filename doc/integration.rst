@@ -1,8 +1,6 @@
 Windflower-ANC integration notes
 ================================
 
-.. |run| replace:: clean-1
-
 ``windflower_anc`` is the adaptive noise and feedback cancellation core of
 the hearing-aid audio chip. It is integrated as one flat hard block in IHP SG13G2 with
 twelve two-port SRAM macros inside. The block has one supply, ``VDD`` and
@@ -11,16 +9,18 @@ Signals inside the block use Metal1 to Metal5, and the supply grid uses
 Metal5, TopMetal1 and TopMetal2. The abstract LEF obstructs every layer from
 Metal1 to TopMetal2 over the block's own shapes.
 
-The figures in these notes come from the clean build |run| (run record
-|run|), made from commit 98b3122, and the hand-off views are written from the
-same database. Every figure that depends on the layout names the run.
+The block is handed off as release 1.2, the clean build clean-8 (run record
+clean-7) made from commit 9d3ab0d, and the hand-off views are written from
+the same database. Every figure that depends on the layout names its run.
+Where the notes still quote an older run, because no later figure is
+recorded, that run is named as well. Figures that come from the
+specification, the interface or the constraints hold for every run.
 
-Note that |run| is not signed off. Sign-off reads a setup slack of
--0.189 ns at the slow corner in func and bist, on the lane-sum paths (the
-worst from lane 2's accumulator into ``u_lane_sum.high_sum``), and the miss
-stands in sign-off's pending list. Every other sign-off check passes.
-Scan capture also leaves two BIST data nets of lane 0 unobserved by scan
-(see Scan test).
+Run clean-8 is signed off. Its recorded sign-off run and the ``--release``
+run both end SIGNOFF PASS, the project's own checks pass, and sign-off's
+pending list is empty. The worst setup slack at the slow corner is
++0.233 ns in func and bist and +0.189 ns in shift, and the worst hold slack
+is +0.074 ns, at the fast corner in shift and capture.
 
 The die is 3:2 like the core (specification, section Floorplan).
 
@@ -28,7 +28,7 @@ The die is 3:2 like the core (specification, section Floorplan).
    :header-rows: 1
    :widths: 50 50
 
-   * - Outline of |run|
+   * - Outline of run clean-8
      - um
    * - die
      - 2,222.40 x 1,481.76
@@ -96,7 +96,9 @@ from the final database by ``scripts/pin_table.tcl``. It gives each of the
 252 signal pins with its direction, edge, layer and centre in um from the
 die's south-west corner. The script fails when a pin has no placed shape,
 touches no edge or a corner, or lies on another edge than the pin order file
-gives. The clock and reset pins of run |run| are these.
+gives. The clock and reset pins of run clean-1 are these. The pin order
+file, the pin placement script and the outline have not changed since, and
+the pin table of run clean-8 is in release 1.2's hand-off folder.
 
 .. list-table::
    :header-rows: 1
@@ -204,14 +206,16 @@ block keeps the rest of the 7.142 ns period, less 0.215 ns of uncertainty.
      - shift, capture (see Scan test)
 
 The SDCs drive every input with ``sg13g2_buf_4`` and load every output with
-20 fF, or 10 fF on the sample outputs in the functional modes. The mean clock
-arrival of run |run| in sign-off's timing is 2.61 ns at the slow corner and
-1.11 ns at the fast corner for ``clk_core``, and 2.75 ns and 1.17 ns for
+20 fF, or 10 fF on the sample outputs in the functional modes. In sign-off's
+timing of run clean-8 the mean clock arrival at the slow corner is 2.585 ns
+for ``clk_core`` and 2.673 ns for ``hclk``. No fast-corner mean is recorded for
+clean-8. On run clean-1 it was 1.11 ns for ``clk_core`` and 1.17 ns for
 ``hclk``.
 
-The block's clock trees were measured by ``make check-clocks`` on run |run|,
-which has the tree without the SRAM clock advance. Every tree is within its
-limits.
+``make check-clocks`` measured the block's clock trees on run clean-8, on the
+final extraction with the capacitance taken times 1.12 at the slow corner as
+sign-off takes it. The tree has no SRAM clock advance. Every tree is within
+its limits.
 
 .. list-table::
    :header-rows: 1
@@ -222,16 +226,16 @@ limits.
      - Skew
      - Limit
    * - ``clk_core`` (func, bist)
-     - 2.755 ns
-     - 0.477 ns
+     - 2.780 ns
+     - 0.430 ns
      - 3.0 ns and 0.6 ns
    * - ``hclk`` (func, bist)
-     - 2.766 ns
-     - 0.158 ns
+     - 2.732 ns
+     - 0.160 ns
      - 0.6 ns
    * - scan groups G0 to G5 (shift, capture)
-     - 2.537 to 2.694 ns
-     - 0.215 to 0.340 ns
+     - 2.521 to 2.768 ns
+     - 0.203 to 0.272 ns
      - 0.6 ns in each group
 
 Resets
@@ -250,6 +254,8 @@ After ``rst_core_n`` is released the block clears its memories, which takes
 262 ``clk_core`` cycles (about 1.9 us). Frames that start in that time are
 bypass frames, so the speaker sample is the forward path plus the injected
 noise. The specification (section Resets) gives what each reset does alone.
+The bench's reset run (``test=resets``) passes on the RTL and on the final
+netlist of run clean-8.
 
 Supply taps and grid
 --------------------
@@ -265,7 +271,7 @@ The chip grid must feed each rail at five fixed taps on TopMetal2, three on
 the north edge at 1/6, 1/2 and 5/6 of the width and two on the east edge on
 the strap pairs nearest 1/3 and 2/3 of the height. Each tap lands on a strap
 of its own net, with the ``VSS`` strap of a pair 15 um above the ``VDD``
-strap. The table gives the tap centres of run |run| in um from the die's
+strap. The table gives the tap centres of run clean-8 in um from the die's
 south-west corner, as the sign-off configuration sets them.
 
 .. list-table::
@@ -299,43 +305,51 @@ and the chip's share must be set with that in mind.
 IR drop
 -------
 
-Both workloads were analysed on run |run| with the static solver of
+Both workloads were analysed on run clean-8 with the static solver of
 OpenROAD 26Q2 (``psm``) at the typical corner, with the kit's layer resistances, from the five taps of each
 rail. The functional workload has every filter adapting on broadband noise
 with full noise injection, and its activity is the one that ``signoff run``
 recorded from the bench's workload run on the final netlist
 (``make check-ir-func``). The shift workload shifts random fill through all
 groups, with the activity from the shift simulation (``make check-ir``).
-Both reports are in the hand-off folder. Each gives the power, the worst
-terminal of each rail with its place, the taps and the tool.
+Both reports are in the hand-off folder. Each gives the power, the drop of
+each rail at that power and at 1.25 times it, the worst terminal with its
+place, the taps and the tool. The functional report measures its own power
+on the recorded activity and fails when that power is more than 5% away from
+sign-off's.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 35 35
+   :widths: 16 24 30 30
 
    * - Workload
      - Power
-     - ``VDD``, measured and at 1.25 times
-     - ``VSS``, measured and at 1.25 times
+     - ``VDD`` at 1.25 times
+     - ``VSS`` at 1.25 times
    * - functional
-     - 95.10 mW
-     - 6.86 mV, 8.57 mV (0.714%), at (1,397.5, 159.3) um
-     - 5.28 mV, 6.60 mV (0.550%), at (168.4, 525.1) um
+     - its own, within 5% of sign-off's 97.08 mW
+     - 10.52 mV (0.88%)
+     - 6.94 mV (0.58%)
    * - shift
-     - 43.71 mW
-     - 2.75 mV, 3.44 mV (0.286%), at (1,397.5, 159.3) um
-     - 2.22 mV, 2.78 mV (0.231%), at (168.4, 525.1) um
+     - 44.10 mW
+     - 3.78 mV (0.32%)
+     - 2.79 mV (0.23%)
 
 Both are well within the 24 mV limit. Sign-off's own ``ir`` check on the
-same run reads 94.16 mW for the
-functional workload, with 6.85 mV on ``VDD`` at (1,390.8, 158.8) um and
-5.22 mV on ``VSS`` at (170.6, 525.8) um at that power.
+same run reads 8.35 mV (0.70%) on ``VDD`` and 5.48 mV (0.46%) on ``VSS`` for
+the functional workload at 97.08 mW.
+
+The places of clean-8's worst terminals are given in its reports only. On
+run clean-1 both hand-off reports put the worst ``VDD`` terminal at
+(1,397.5, 159.3) um and the worst ``VSS`` terminal at (168.4, 525.1) um, and
+sign-off's check put them at (1,390.8, 158.8) um and (170.6, 525.8) um.
 
 Timing views
 ------------
 
 The timing views are written from the final database, one corner or mode a
-session, and ``make handoff`` collects them.
+session, and ``make handoff`` collects them. Release 1.2's views come from
+the final database of run clean-8.
 
 .. list-table::
    :header-rows: 1
@@ -526,7 +540,7 @@ grant, so 10,264 cycles after a pin edge with the sequencer idle, and
 ``test_bist_fail`` is then valid. Both are static levels for the tester. The
 memory clear follows, and the filters start again from the cleared state.
 
-The bench's BIST run passes on the final netlist in run |run| (sign-off's
+The bench's BIST run passes on the final netlist in run clean-8 (sign-off's
 ``gatesim``, from three random start states and all ones). It starts BIST
 from the pin in mid-frame and with the sequencer idle, where it checks the
 10,264 cycles exactly, and from ``BIST_CTRL`` at offsets across a whole
@@ -537,9 +551,9 @@ by sign-off in the RTL, makes the same run fail.
 Scan test
 ---------
 
-All 6,763 flops are on 16 chains in six shift groups. The 148 spare flops
-(section Spare cells) are on no chain, hold their tied inputs and need no
-pattern. The tester runs 40 ns
+In run clean-8 all 6,795 scan flops outside the spare cells are on 16
+chains in six shift groups. The 148 spare flops (section Spare cells) are on
+no chain, hold their tied inputs and need no pattern. The tester runs 40 ns
 cycles, and each scan clock is high for 20 ns from its rising edge.
 
 Both resets are held at 1 through shift and capture. In a shift cycle
@@ -579,12 +593,15 @@ tester pins whose alignment is not controlled (specification, section Capture
 rule). The patterns must cycle the pulsed group to reach the paths into every
 group.
 
-Chain i runs from ``test_si[i]`` to ``test_so[i]``. The chains of run |run|
-hold 422 or 423 flops, so a load or unload takes 423 shift cycles
-(16.92 us), and a chain of 422 takes one pad bit. A chain that passes into a
+Chain i runs from ``test_si[i]`` to ``test_so[i]``. The chains of run clean-8
+hold 424 or 425 flops, so a load or unload takes 425 shift cycles
+(17.00 us), and a chain of 424 takes one pad bit. A chain that passes into a
 later-clocked group has a lockup latch (``sg13g2_dllrq_1``) on the earlier
 group's clock, which holds the bit while that clock is high. The later group
 then still captures the old bit 3 ns after the earlier one has launched.
+Run clean-8 has five such latches. Its split of each chain over the groups
+is not recorded, so the table gives the chains of run clean-1, which held
+422 or 423 flops.
 
 .. list-table::
    :header-rows: 1
@@ -643,25 +660,49 @@ then still captures the old bit 3 ns after the earlier one has launched.
      - G5
      -
 
-The groups hold 967, 960, 960, 960, 1,447 and 1,469 flops (G0 to G5).
-``make check-scan`` shifts a pattern through every chain of the final netlist
-of run |run| with these clocks and input times. All 16 chains give back their
-pattern, and the five lockup latches hold their bits. ``make check-capture``
-loads the chains, pulses one lane's group and unloads, and shows that each
-macro input net of the lane is seen through its SRAM wrapper's bypass,
-except the BIST data branches behind fan-out buffers, which are left to BIST.
-On run |run| it passes on lanes 1 to 3 and fails on lane 0, where two nets
-(``B_BIST_DIN[14]`` and ``B_BIST_DIN[15]`` of ``u_ref_bank``) sit behind
-hold delay cells (``sg13g2_dlygate4sd3_1``) and do not reach their bypass
-bit. These two nets are covered by BIST only. No ATPG patterns come with the
-block.
+In run clean-8 the groups hold 975, 968, 968, 968, 1,447 and 1,469 scan
+flops (G0 to G5). ``make check-scan`` shifts a pattern through every chain of
+the final netlist of run clean-8 with these clocks and input times. All 16
+chains give back their pattern, and the five lockup latches hold their bits.
+``make check-capture`` loads the chains, pulses one lane's group and unloads,
+and shows that each macro input net of the lane is seen through its SRAM
+wrapper's bypass, except the BIST data branches behind fan-out buffers,
+which are left to BIST. On run clean-8 it passes on all four lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Lane
+     - Forced macro pin nets
+     - Observed through the bypass
+     - Left to BIST
+   * - 0
+     - 200
+     - 182
+     - 18
+   * - 1
+     - 195
+     - 179
+     - 16
+   * - 2
+     - 194
+     - 179
+     - 15
+   * - 3
+     - 197
+     - 181
+     - 16
+
+No ATPG patterns come with the block.
 
 Spare cells
 -----------
 
 From commit ce1ee26 on, the block carries 74 groups of spare cells for
 metal-only changes after the masks are made (specification, section Spare
-cells). Release 1.1 has none, and no build with them has been released. Each group holds two
+cells). Release 1.2 is the first release with them, and release 1.1 has
+none. Each group holds two
 inverters, a NAND2, a NOR2, an AND2, an OR2, an XOR2, a 2:1 mux, an AOI21, an
 OAI21, an ``sg13g2_buf_8``, two scan flops (``sg13g2_sdfrbpq_1``) and two
 antenna diodes, with their own tie cells. The inputs are tied and the outputs
@@ -670,7 +711,9 @@ their group's tree. The spare table in the hand-off folder
 (``windflower_anc_spares.csv``) gives every spare's cell, group and place in
 um from the die's south-west corner, read from the final layout. The spares
 are in the netlist and the GDS like any other cell, and the chip needs no
-action for them.
+action for them. In run clean-8 ``make check-spares`` found all 1,480 spares
+as planned, 21 groups in each logic band and 32 in the west column, with
+21,885 um2 of cells (1.96% of the standard-cell area).
 
 Hand-off folder
 ---------------
@@ -691,12 +734,14 @@ carry its factor, so the total capacitance of the largest net must be 1.12 or
 0.88 times that in the nominal file, within 0.1%. The target also runs the
 Liberty revision comparison, which takes about five minutes in four
 single-thread sessions. For the clean build it is run as
-``make handoff HANDOFF_RUN=<run> HANDOFF_COMMIT=<commit>``.
+``make handoff HANDOFF_RUN=<run> HANDOFF_COMMIT=<commit>``. Release 1.2's
+folder was collected from run clean-8 with ``HANDOFF_RUN=clean-8`` and
+``HANDOFF_COMMIT=9d3ab0d``, and it holds 19 files.
 
 What was not checked
 --------------------
 
-* Density is not judged for a block. Sign-off's DRC of run |run| ran without
+* Density is not judged for a block. Sign-off's DRC of run clean-8 ran without
   the density rules and took the macros as the kit's black boxes.
 * The drop in the chip grid up to the taps, dynamic drop and current density
   were not analysed. The IR figures are static at the typical corner.
@@ -707,7 +752,7 @@ What was not checked
 * The SPEF files are the flow's extraction at nominal and scaled capacitance,
   and sign-off extracted its own at each corner for its timing checks.
 * The Liberty revisions were compared in func mode only.
-* The shift and capture simulations of run |run| use simple cell models with
+* The shift and capture simulations of run clean-8 use simple cell models with
   0.1 ns from clock to output and no other delay. Timing of the scan modes is
   covered by sign-off's static timing in shift and capture at every corner.
 * Antennas of the chip's wires to the block pins are left to the chip's own
