@@ -51,7 +51,8 @@
       "+test=workload",
       "+test=impulse",
       "+test=bist",
-      "+test=canceller"
+      "+test=canceller",
+      "+test=readback"
     ]
   },
   "spec": "doc/specification.rst",

@@ -7,7 +7,8 @@ specification now carries the fix. Bench runs are named by their plusargs
 (``test=workload`` and so on), flow runs by their records (place-1, place-7),
 and the project's checks by their make targets. Where the covering test or
 run does not exist yet, or has not run, the row says so. Rows 13 to 16
-come from a second reading of the corrected plan. A later change to the
+come from a second reading of the corrected plan, and rows 54 to 58 from a
+reading of the plan for release 1.3. A later change to the
 architecture is reviewed the same way and added here.
 
 .. list-table::
@@ -592,9 +593,18 @@ architecture is reviewed the same way and added here.
        frame start or a clear once a readback has started, and whether the
        word that ``rb_data`` takes at ``rb_count`` 4 can then come from
        another read was not checked.
-     - None yet. Listed as open.
-     - Not checked. The bench's ``test=ahb`` readbacks pass, but they were
-       not aimed at this case.
+     - None needed. ``test=readback`` sweeps the frame start from 12
+       cycles before to 32 cycles after the ``RB_SEL`` write, twice, over 90
+       readbacks of all five filters, so that frame starts fall in each of
+       the readback's four cycles. Every word is the model's, the previous
+       frame's word when the read comes first and the new frame's word when
+       the frame starts first, and 84 of the 90 words differ between the
+       two. The run was seen to fail when it expected the next tap's word
+       (83 failures) or the word from the other side of the frame start
+       (84). A clear cannot start in a readback, since only the core reset
+       and the end of BIST start it and BIST waits for the readback.
+     - ``test=readback`` on the released RTL, and in every sign-off run from
+       release 1.3 on.
    * - 51
      - minor
      - Found by ``make check-lef-gds`` on the release 1.1 layout: the
@@ -650,6 +660,74 @@ architecture is reviewed the same way and added here.
      - Run record clean-7. Fixed for the ECO stages (clean-8 routed two
        nets again so in its first round, then 0 antenna nets); the Metal1
        in the halos stays, and is listed as open.
+   * - 54
+     - serious
+     - Release 1.3 plan, first reading: the hold was put on the frame whose
+       set missed the error. Updates are delayed LMS (``meC(n)`` from
+       ``e(n-1)``, ``meA(n)`` from ``f(n-1)``), so that frame uses
+       ``e(n-1)`` for the first time and is right. The repeat comes in frame
+       n+1, where ``e(n)`` is ``e(n-1)`` again and ``f(n)`` was formed from
+       it. Holding frame n drops the good update and keeps the repeated one,
+       and a model written to the same rule agrees with the RTL.
+     - The frame that runs next after the one that missed the error holds
+       ``w0``, ``w1`` and ``s`` (specification, section Reused error
+       sample). A directed bench check reads the coefficients back around
+       both frames and judges them from the pairing table, not from the
+       model.
+     - ``test=errhold``: fails on the released RTL (run record metal-1) and
+       passes on the patched RTL and in the change's sign-off run.
+   * - 55
+     - serious
+     - Same reading: the metal-only procedure's ``[frozen]`` table listed
+       Metal1 to Metal5 under ``layers``. Sign-off fails every listed layer
+       on which a net gained or lost a shape, so every rerouted net fails it
+       and there is no SIGNOFF PASS.
+     - ``layers`` lists the layers that must not change: ``TopVia1``,
+       ``TopMetal1``, ``TopVia2``, ``TopMetal2``. ``keep`` stays
+       ``base_layers``, ``pins``, ``pin_order``, ``outline``, and goals
+       bound the cells added, removed, moved and resized and the nets
+       rerouted. The specification's procedure is corrected.
+     - The change's sign-off run (run record metal-1).
+   * - 56
+     - serious
+     - Same reading: taking the nearest spare flop can put the new register
+       on another clock mux and reset pipe. ``wf_sample_in`` runs on
+       ``u_clk_mux_bist`` and ``wf_sequencer`` on group 4's mux, each with
+       its own reset pipe, and equivalence compares each register's clock
+       source and reset with ``test_mode`` free.
+     - A spare flop is chosen by the group clock mux above its clock pin,
+       which must be that of a register of the same module, and takes that
+       register's reset net on ``RESET_B`` (``eco_metal.tcl``).
+     - Equivalence and the RTL match in the change's sign-off run.
+   * - 57
+     - moderate
+     - Same reading: equivalence compares register by register. An RTL
+       change that gated the update terms while the metal change gated the
+       frame's copy of the enables would give other next states, and a
+       metal change that followed such RTL would need a gate per bit.
+     - The RTL change gates the frame's copy of ``ADAPT_C`` and ``ADAPT_S``
+       as the sequencer loads it, where the metal change is made.
+       ``eco/release13/joined_nets.py`` shows each joined net as one net
+       with one driver in the released synthesis.
+     - Equivalence in the change's sign-off run; ``joined_nets.py`` on the
+       released synthesis (run record metal-1).
+   * - 58
+     - minor
+     - Same reading: a test of a missing error in the first frame after a
+       core reset cannot fail, because the error registers reset to 0 and
+       those frames fall in the memory clear.
+     - Replaced by two frames in a row missing the error. CI also runs
+       mutants and coverage on the patched copy.
+     - ``test=errhold``; ``make ci`` (``release13-ci``).
+   * - 59
+     - minor
+     - Found while writing the model: the released bench's ``test=strobes``
+       leaves the error strobe out of one set, so frame 85 of that run is
+       held under the new rule. With the new model it fails on the released
+       RTL (speaker sample of frame 86, design 13198, model 13199).
+     - None needed. The released bench keeps the released model, and the
+       patched copy runs both with the new model.
+     - ``test=strobes`` in both CI runs.
 
 The review also worked through these items and found them sound. The frame
 budget was 252 of 260 cycles and the latency about 144 of 160 cycles, and the

@@ -2173,6 +2173,182 @@ package wf_bench_pkg;
   endtask
 
   // ------------------------------------------------------------------
+  // Readback against a frame start
+  // ------------------------------------------------------------------
+  // shortest busy window of a frame that is not a bypass frame
+  localparam int WINDOW_SHORTEST = 242;
+  // hclk cycles from the edge that the strobes are placed against to the
+  // RB_SEL write, so that a set can also end before the write
+  localparam int RB_WRITE_LEAD = 3;
+  localparam int RB_STROBE_FIRST = 2;
+  localparam int RB_STROBE_LAST = 46;
+  localparam int RB_OFFSET_FIRST = -10;
+  localparam int RB_OFFSET_LAST = 30;
+  // Taps beyond the frames run so far hold zero. These warm-up frames fill
+  // every tap of s and more than half of w0 and w1.
+  localparam int RB_WARM_FRAMES = 140;
+
+  // cycle at the last rising edge of the bus clock
+  longint bus_edge_cycle = 0;
+
+  task bus_edges();
+    forever begin
+      @(posedge ahb.hclk);
+      bus_edge_cycle = cycle;
+    end
+  endtask
+
+  // One RB_SEL write with a complete strobe set in the cycle `lead` cycles
+  // after a bus edge. The offset is counted from the cycle in which the
+  // write's data phase ends to the cycle of the set's last strobe.
+  task readback_trial(int filter, int tap, int lead, output int offset, output bit later, output bit changed);
+    int sample[4];
+    int mic_value;
+    bit with_mic;
+    bit error;
+    bit [31:0] unused;
+    bit [31:0] status;
+    bit [31:0] word;
+    bit [31:0] old_word;
+    bit [31:0] new_word;
+    bit [31:0] expected;
+    longint strobe_cycle;
+    longint written;
+    longint ready_cycle;
+    int polls;
+    int p;
+    string side;
+
+    make_samples(sample);
+    with_mic = 0;
+    mic_value = 0;
+    if (frames_to_mic <= 0) begin
+      with_mic = 1;
+      mic_value = make_mic();
+      frames_to_mic = mic_every;
+    end
+    frames_to_mic--;
+    watch_start(filter, tap);
+
+    @(posedge ahb.hclk);
+    strobe_cycle = cycle + lead;
+    for (int i = 0; i < 4; i++) schedule_strobe(i, strobe_cycle, sample[i]);
+    if (with_mic) schedule_strobe(4, strobe_cycle, mic_value);
+    repeat (RB_WRITE_LEAD) @(posedge ahb.hclk);
+    bus_access(A_RB_SEL, 1, {16'd0, 8'(tap), 5'd0, 3'(filter)}, 3'd2, unused, error);
+    written = bus_edge_cycle;
+    offset = int'(strobe_cycle - written);
+    if (error) fail($sformatf("RB_SEL write at offset %0d got ERROR", offset));
+    polls = 0;
+    do begin
+      reg_read(A_STATUS, status);
+      polls++;
+    end while (!status[ST_RB_READY] && polls < 200);
+    ready_cycle = cycle;
+    reg_read(A_RB_DATA, word);
+    wait_until(strobe_cycle + 2);
+    rb_watch = 0;
+
+    // RB_READY follows the read by a few bus cycles, far less than a busy
+    // window, so seeing it before the window could have ended puts the read
+    // before the frame start. A frame start in the four cycles between the
+    // read and its word is such a case, and the word is then the one left
+    // by the frame before, as it was when the idle cycle read it. A read
+    // after the window returns the word that this frame wrote back.
+    p = primary();
+    old_word = rb_words[p][0];
+    new_word = rb_words[p][1];
+    later = (ready_cycle >= strobe_cycle + 1 + WINDOW_SHORTEST);
+    expected = later ? new_word : old_word;
+    changed = (old_word != new_word);
+    side = later ? "new" : "previous";
+    if (verbose) $display("readback offset %0d: filter %0d tap %0d, RB_READY %0d cycles after the frame start, word of the %s frame (0x%08h, 0x%08h)",
+                          offset, filter, tap, ready_cycle - strobe_cycle - 1, side, old_word, new_word);
+    if (!status[ST_RB_READY]) begin
+      fail($sformatf("readback offset %0d: RB_READY did not rise", offset));
+      $display("BENCH FAIL readback offset %0d: RB_READY did not rise (filter %0d tap %0d)", offset, filter, tap);
+    end else if (word != expected) begin
+      string message;
+      message = $sformatf("readback offset %0d: filter %0d tap %0d is 0x%08h, expected 0x%08h as left by the %s frame (other side 0x%08h), RB_READY %0d cycles after the frame start",
+                          offset, filter, tap, word, expected, side, later ? old_word : new_word, ready_cycle - strobe_cycle - 1);
+      fail(message);
+      $display("BENCH FAIL %s", message);
+    end
+  endtask
+
+  task test_readback();
+    bit seen[int];
+    int last_later;
+    int first_earlier;
+    int changed_count;
+    int trials;
+    start_up();
+    configure(CTRL_ALL, MU_C_WORK, MU_S_WORK, MU_B_WORK, MU_P_WORK, 4'd0);
+    stimulus = STIM_BROADBAND;
+    frame_spacing = 365;
+    next_start = cycle + 80;
+    run_frames(RB_WARM_FRAMES);
+    wait_outputs();
+
+    // two sweeps, each filter at a different step in each
+    last_later = -1000;
+    first_earlier = 1000;
+    changed_count = 0;
+    trials = 0;
+    for (int sweep = 0; sweep < 2; sweep++) begin
+      for (int lead = RB_STROBE_FIRST; lead <= RB_STROBE_LAST; lead++) begin
+        int filter;
+        int tap;
+        int offset;
+        int slice;
+        bit later;
+        bit changed;
+        wf_model model;
+        wait_outputs();
+        wait_until(last_start + WINDOW_LIMIT + 2);
+
+        // b only moves in the slice of the next frame, a only in a P frame
+        model = cand[primary()];
+        slice = (frames_to_mic <= 0) ? 0 : model.period_active ? model.period_frame : 8;
+        filter = (lead + sweep) % 4;
+        if (filter == RB_B && slice == 1) filter = RB_A;
+        case (filter)
+          RB_B: begin
+            if (slice == 8) slice = rand_range(0, 7);
+            tap = SEGMENT * rand_range(0, LANES - 1) + SLICE_TAPS_PER_LANE * slice + rand_range(0, SLICE_TAPS_PER_LANE - 1);
+            // a tap whose uw word is still zero does not move
+            for (int lane = 0; lane < LANES; lane++)
+              for (int i = 0; i < SLICE_TAPS_PER_LANE; i++)
+                if (model.uw_hist[SEGMENT * lane + SLICE_TAPS_PER_LANE * slice + i] != 0) tap = SEGMENT * lane + SLICE_TAPS_PER_LANE * slice + i;
+          end
+          RB_A: tap = rand_range(0, PREFILTER_TAPS - 1);
+          default: tap = rand_range(0, (model.tap_count(filter) < RB_WARM_FRAMES) ? model.tap_count(filter) - 1 : RB_WARM_FRAMES - 8);
+        endcase
+
+        readback_trial(filter, tap, lead, offset, later, changed);
+        seen[offset] = 1;
+        if (later && offset > last_later) last_later = offset;
+        if (!later && offset < first_earlier) first_earlier = offset;
+        if (changed) changed_count++;
+        trials++;
+      end
+    end
+    next_start = cycle + 40;
+
+    $display("readback against a frame start: word of the new frame up to offset %0d, of the previous frame from offset %0d, %0d of %0d words changed by the frame",
+             last_later, first_earlier, changed_count, trials);
+    for (int offset = RB_OFFSET_FIRST; offset <= RB_OFFSET_LAST; offset++)
+      if (!seen.exists(offset)) fail($sformatf("bench: readback offset %0d not reached", offset));
+    if (last_later < RB_OFFSET_FIRST || first_earlier > RB_OFFSET_LAST)
+      fail("bench: the readback sweep did not reach both sides of the frame start");
+    if (changed_count < trials / 2)
+      fail($sformatf("bench: only %0d of %0d readbacks could tell the two frames apart", changed_count, trials));
+    run_frames(4);
+    wait_outputs();
+    check_coefficients("readback", 1);
+  endtask
+
+  // ------------------------------------------------------------------
   // Run
   // ------------------------------------------------------------------
   task run();
@@ -2198,6 +2374,7 @@ package wf_bench_pkg;
     master.idle();
     fork
       monitor();
+      bus_edges();
     join_none
 
     case (test_name)
@@ -2212,6 +2389,7 @@ package wf_bench_pkg;
       "resets": test_resets();
       "bist": test_bist();
       "testmode": test_testmode();
+      "readback": test_readback();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_outputs();
