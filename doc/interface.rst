@@ -336,9 +336,12 @@ their values through a core reset.
    * - 1
      - ``ADAPT_C``
      - The control filters ``w0`` and ``w1`` adapt (also needs ``ANC_EN``).
+       From release 1.3 the frame after one that reused its error sample
+       does not adapt them, whatever this bit holds.
    * - 2
      - ``ADAPT_S``
-     - The secondary-path model ``s`` adapts.
+     - The secondary-path model ``s`` adapts. From release 1.3 the frame
+       after one that reused its error sample does not adapt it.
    * - 3
      - ``FBC_EN``
      - The canceller output is subtracted from the mic sample.
@@ -397,6 +400,9 @@ their values through a core reset.
      - ``MISSING``
      - W1C
      - A frame started on the time-out with at least one strobe missing.
+       From release 1.3, when the error strobe was among them, the next
+       frame holds ``w0``, ``w1`` and ``s`` (specification, section Reused
+       error sample). ``CTRL`` still reads back as written.
    * - 10
      - ``OVERRUN``
      - W1C

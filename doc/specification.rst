@@ -199,7 +199,7 @@ Every frame that is not a bypass frame runs these steps in order.
 
 3. Control filter update, in the same passes::
 
-       meC(n)     = (ANC_EN and ADAPT_C) ? step(e(n-1), MU_C) : 0
+       meC(n)     = (ANC_EN and ADAPT_C and not hold(n)) ? step(e(n-1), MU_C) : 0
        w0_k(n+1)  = sat24( w0_k(n) + delta(meC(n), x0f(n-1-k), 128) )
 
    and likewise ``w1`` with ``x1f``. The ``x0f`` history in frame n holds
@@ -217,11 +217,14 @@ Every frame that is not a bypass frame runs these steps in order.
 
        vhat(n)    = rnd22( sum_{k<128} s_k(n) * v(n-k) )
        f(n)       = sat16( e(n) - vhat(n) )
-       meA(n)     = ADAPT_S ? step(f(n-1), MU_S) : 0
+       meA(n)     = (ADAPT_S and not hold(n)) ? step(f(n-1), MU_S) : 0
        s_k(n+1)   = sat24( s_k(n) + delta(meA(n), v(n-1-k), 128) )
 
    The ``v`` history in frame n holds ``v(n-k)`` at tap k, so the update of
    tap k takes the word of tap k+1.
+
+   ``hold(n)`` is 1 when the frame that ran before frame n reused its error
+   sample (section Reused error sample). It is always 0 in release 1.2.
 
 6. Canceller slice, pass B, and in the frame after a mic frame the prefilter,
    pass P, as given in the next two sections.
@@ -681,7 +684,7 @@ the first one. The core's limits are wider, as follows.
   count runs on across a memory clear, because the clear leaves the sample
   path alone. After the core reset the first frame may take a mic sample.
 
-The RTL and the reference model both follow this rule, and the testbench
+The RTL and the reference model both follow these rules, and the testbench
 checks the start of a timed-out frame to the cycle. ``test=strobes`` places
 the last strobe of a set in each cycle from t0+46 to t0+49.
 
@@ -690,6 +693,49 @@ cycles apart. Against a busy window of at most 254 that leaves 78 cycles, so
 an overrun cannot happen while the decimators keep to their bound. A frame
 that starts on a time-out starts at most 48 cycles after its first strobe,
 so even then the spacing stays above 315 cycles.
+
+Reused error sample
+~~~~~~~~~~~~~~~~~~~
+
+Every update is delayed LMS (section Delayed-LMS pairings). When the set of
+frame n closes on the time-out without an error strobe, ``e(n)`` is the
+reused ``e(n-1)``. Frame n's own updates are still right, since its C passes
+take ``meC(n)`` from ``e(n-1)`` for the first time. Frame n+1 would apply the
+same sample again: ``meC(n+1)`` comes from ``e(n)``, which is ``e(n-1)``
+once more, and ``meA(n+1)`` comes from ``f(n)``, which frame n formed from
+the stale error.
+
+From release 1.3 the frame that runs next after a frame whose set closed on
+the time-out without an error strobe holds the adaptation of ``w0``, ``w1``
+and ``s``, as if ``ADAPT_C`` and ``ADAPT_S`` were 0 for it. That frame still
+forms its anti-noise, filtered references, ``vhat`` and ``f``, sends its
+speaker sample, and lets ``b`` and ``a`` adapt as usual. The frame that
+missed the error adapts as before. For example, with the error strobe
+missing from the set of frame 40 only, frame 40 adapts on ``e(39)``, frame
+41 holds ``w0``, ``w1`` and ``s``, and frame 42 adapts on ``e(41)`` and
+``f(41)``.
+
+* A set that closes on the time-out with only reference, forward or mic
+  inputs missing sets no hold.
+* When two sets in a row miss the error, both following frames hold.
+* The hold is kept from one frame start to the next. A set that is
+  discarded as an overrun gives no frame, so it neither sets nor clears the
+  hold, and the hold still reaches the next frame that runs.
+* A bypass frame (during a memory clear or BIST) takes the hold and sets it
+  from its own set like any other frame. It adapts nothing itself, and the
+  first frame after a memory clear adapts from zero error terms (section
+  Frame algorithm), so a hold that reaches that frame changes nothing.
+* The memory clear leaves the hold alone, as it leaves the sample path. The
+  core reset clears it, so the first frame after a reset is not held.
+* ``STATUS.MISSING`` is set as before, and ``CTRL`` reads back as written.
+  The hold has no status bit of its own.
+
+The sample path keeps one more register, set in the cycle in which a set
+closes on the time-out without an error strobe, and the sequencer takes it
+into the hold register at each frame start. The hold gates ``ADAPT_C`` and
+``ADAPT_S`` as the sequencer copies them into the frame's settings, so it
+costs two flops and a few gates, which release 1.3 builds from spare cells
+(section Metal-only change).
 
 Settings
 --------
@@ -1765,51 +1811,73 @@ may change the wires and vias of Metal1 to Metal5 (Via1 to Via4). It keeps
 every cell, filler and spare where it is, the base layers below Metal1, the
 power grid and the pins. The router leaves the special supply nets alone, so
 the Metal5 straps and the TopMetal1 and TopMetal2 grid stay as they are, and
-sign-off's grid and IR checks would show any change to them. The change is
-made as follows.
+sign-off's grid and IR checks would show any change to them. Release 1.3 is
+the first such change (section Reused error sample). It is made as follows.
 
-#. Rebuild the release commit with ``make final FLOW_BUILD=build/release``,
-   which repeats the release build exactly at the same thread count, and
-   keep its ``final.odb`` as the start of the change.
-#. Synthesize the changed RTL and find the gates that differ. No tool
-   computes the patch, so the changed cones are mapped onto spares by hand
-   from the new netlist, taking the groups nearest to the logic that they
-   join. A spare flop is taken from a group on the clock of the new state
-   (``spare_clocks.txt``). The groups on ``u_clk_mux_bus`` run on ``hclk`` in
-   the functional mode, all others on ``clk_core``.
-#. In a scripted stage on the released database, with the sign-off
-   parasitics read per corner and ``set_routing_layers -signal
-   Metal1-Metal5``: ``global_route -start_incremental``, release the used
-   spares and their tie nets, disconnect each used input from its tie net
-   and connect it to its functional net, connect the outputs,
-   ``odb::dbWire_destroy`` on every net whose pins changed,
-   ``global_route -end_incremental`` and ``detailed_route``. No repair runs,
-   since a resized or added cell would change the base layers. A weak
-   driver is mended with the group's ``sg13g2_buf_8``, and a rerouted net
-   that breaks the antenna rule takes one of the group's diodes.
-#. A spare flop that holds new state takes its domain's synchronized reset
-   on ``RESET_B`` if the RTL resets it, and joins a chain by metal. It is
-   spliced only between two elements of its own shift group, or after the
-   last element of that group in a chain. Its ``SCD`` takes the net that fed
-   the next element's scan input, and that element's ``SCD`` takes the
-   spare's ``Q``. A spare on another group's section of a chain would shift
-   on the wrong phase, and no lockup latch can be added. The chain list and
-   the chain lengths in this section are updated. Its clock and scan enable
-   are already on its group's tree and on ``test_se``.
-#. Write the GDS, run the project's checks and the sign-off run with a
-   configuration that adds the frozen comparison, with the new synthesis as
-   ``files.synth``:
+#. The released layout is rebuilt from the release commit by ``make final``,
+   which repeats the release build exactly at the same thread count. The
+   change's stage checks the start before it does anything: it writes the
+   start database as DEF and stops unless the DEF's checksum is the one
+   committed with the change (``eco/release13/start.sha256``).
+#. The changed RTL, model and bench are a patch (``eco/release13/changes.patch``)
+   that ``make`` applies to a copy of the sources in ``build/release13/src``.
+   The released RTL and flow stay as they are, so ``make final`` still
+   rebuilds the released database. The copy is synthesized by the released
+   synthesis script, and that netlist is the change's ``files.synth``.
+#. No tool computes the patch. The RTL change is written where the metal
+   change is made, because equivalence compares the changed netlist with
+   the new synthesis register by register. For release 1.3 the frame's copy
+   of ``ADAPT_C`` and ``ADAPT_S`` is gated as it is loaded, which costs a few
+   gates, where gating the update terms would need a gate per bit. Each net
+   that the change joins is checked to be one net in the released synthesis
+   (``eco/release13/joined_nets.py``), and the gates and flops are derived
+   from that netlist by hand.
+#. A scripted stage on the released database (``eco_metal.tcl``, with the
+   change's connections in ``eco/release13/change.tcl``) finds every object
+   by query. It starts the incremental global route, takes each spare
+   from the plan nearest to the logic that it joins, releases it, moves its
+   inputs off their tie nets onto the functional nets, gives its output a
+   new net, and moves the functional pins that the change cuts.
+   ``odb::dbWire_destroy`` then clears every net whose pins changed, the
+   incremental route ends and ``detailed_route`` routes those nets. No
+   repair runs, since a resized or added cell would change the base layers.
+   A net at the fanout limit of eight is joined on another net of its
+   buffer tree. A weak driver would take the group's ``sg13g2_buf_8``, and a
+   rerouted net that breaks the antenna rule takes a free diode of the
+   nearest group and is routed again.
+#. A spare flop that holds new state is chosen by its exact clock, the
+   output of the same group clock mux as a register of the module that holds
+   the new register in the patched RTL, and takes that register's reset net
+   on ``RESET_B``. The nearest group is not enough, because ``wf_sample_in``
+   runs on ``u_clk_mux_bist`` and its reset pipe while ``wf_sequencer`` runs
+   on group 4's mux and pipe, and equivalence compares each register's clock
+   and reset. The flop joins a chain by metal, ahead of a flop of its own
+   shift group whose scan input comes from another flop of that group, on
+   the same clock net where one is near: its ``SCD`` takes the net that fed
+   that flop's scan input, and that flop's ``SCD`` takes the spare's ``Q``.
+   A spare on another group's section of a chain would shift on the wrong
+   phase, and no lockup latch can be added. The stage writes the new chain
+   list. Its clock and scan enable are already on its group's tree and on
+   ``test_se``.
+#. The final stage, the GDS and the views are made from the changed
+   database as for a release, and the sign-off run uses the change's own
+   configuration (``signoff/windflower_anc_release13.toml``). It includes
+   the same locked limits, takes the patched RTL as its design and the new
+   synthesis as ``files.synth``, and adds the frozen comparison with goals
+   of no added, removed, moved or resized cell:
 
 .. code-block:: toml
 
    [frozen]
-   start = "build/release/final.odb"
+   start = "build/windflower_anc/final.odb"
    keep = ["base_layers", "pins", "pin_order", "outline"]
-   layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4",
-             "Via4", "Metal5"]
+   layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
-The comparison then fails on any cell that moved, changed or was added, and
-on any change to the pins or the outline.
+The comparison fails on any cell that moved, changed or was added, on any
+change to the pins or the outline, and on any listed layer on which a net
+gained or lost a shape. The listed layers are the ones that must not change.
+Listing Metal1 to Metal5 there, as an earlier version of this procedure did,
+would fail on every rerouted net.
 
 RTL freeze
 ----------
