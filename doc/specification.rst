@@ -716,7 +716,12 @@ missing from the set of frame 40 only, frame 40 adapts on ``e(39)``, frame
 ``f(41)``.
 
 * A set that closes on the time-out with only reference, forward or mic
-  inputs missing sets no hold.
+  inputs missing sets no hold. An error strobe in cycle t0+47 belongs to
+  the set, so such a set has its error and sets no hold. An error strobe in
+  cycle t0+48 opens the next set, so the set that closed without it sets the
+  hold. In a frame of normal length that next set closes inside the busy
+  window and is discarded as an overrun, and the hold reaches the frame after
+  the discard.
 * When two sets in a row miss the error, both following frames hold.
 * The hold is kept from one frame start to the next. A set that is
   discarded as an overrun gives no frame, so it neither sets nor clears the
