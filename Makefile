@@ -17,9 +17,15 @@ include eco/release13.mk
 
 # CI: RTL checks, the bench with its mutants, coverage and planted faults, the same on the patched RTL of release
 # 1.3, the flow through global placement and the early constraint check
+# The two sign-off runs go side by side, the patched copy's with its log kept apart.
 ci:
-	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage,faults
-	$(MAKE) release13-ci
+	@mkdir -p build/ci
+	status=0; \
+	$(MAKE) --no-print-directory release13-ci > build/ci/release13.log 2>&1 & patched=$$!; \
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage,faults || status=1; \
+	wait $$patched || status=1; \
+	cat build/ci/release13.log; \
+	exit $$status
 	$(MAKE) ci-place
 	signoff run $(CONFIG) --early build/$(DESIGN)/3_place_gp.odb
 	python3 scripts/check_floorplan.py build/$(DESIGN)/3_place_gp.odb

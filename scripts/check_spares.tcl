@@ -15,6 +15,7 @@ set setup_file [env_or SPARES_SETUP $root/flow/windflower_anc/setup.tcl]
 set clocks_file [env_or SPARES_CLOCKS [file join [file dirname $odb] spare_clocks.txt]]
 set report_file [env_or SPARES_REPORT [file rootname $odb]_spares.txt]
 set table_file [env_or SPARES_TABLE [file join [file dirname $report_file] spare_table.csv]]
+set used_file [env_or SPARES_USED ""]
 set tie_load_limit 8
 set sample_step 2.0
 
@@ -46,6 +47,9 @@ proc finish {} {
         set verdict "SPARES FAIL: [join $reasons {, }]"
     } else {
         set verdict "SPARES PASS: [llength $::plan] spares as planned in $::odb"
+        if {[dict size $::used]} {
+            append verdict ", [dict size $::used] of them used as $::used_file lists"
+        }
     }
     note $verdict
     file mkdir [file dirname $::report_file]
@@ -94,6 +98,29 @@ if {![llength $plan]} {
 note "database $odb"
 note "plan $plan_file"
 note "spare flop clocks $clocks_file"
+
+# Spares that a metal-only change has used, with their use; their pins are the change's, not the plan's
+set used [dict create]
+if {$used_file ne ""} {
+    if {![file exists $used_file]} {
+        stop "no list of used spares $used_file"
+    }
+    set file [open $used_file]
+    foreach line [split [read $file] \n] {
+        if {$line eq "" || [string match "#*" $line]} {
+            continue
+        }
+        if {![regexp {^(spare_\S+) (\S+) (\S+) (\S+) \S+ \S+ (.+)$} $line -> name master group region use]} {
+            stop "cannot read line '$line' of $used_file"
+        }
+        dict set used $name [list $master $group $region $use]
+    }
+    close $file
+    if {![dict size $used]} {
+        stop "$used_file lists no spares"
+    }
+    note "used spares $used_file"
+}
 
 # Settings of the flow
 # setup.tcl reads the flow's environment, so only the few settings needed here are evaluated, each alone.
@@ -271,6 +298,28 @@ foreach entry $plan {
     if {!$is_flop && ![$inst isDoNotTouch]} {
         fault "gate not held" $name
     }
+    if {[dict exists $used $name]} {
+        lassign [dict get $used $name] used_master used_group used_region
+        if {$used_master ne $master_name || $used_group ne $group || $used_region ne $region} {
+            fault "used spare" "$name is listed as $used_master of $used_group $used_region, planned $master_name of $group $region"
+        }
+        set output_net ""
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+                set output_net [$iterm getNet]
+            }
+        }
+        if {$output_net eq "" && ![string match sg13g2_antenna* $master_name]} {
+            fault "used spare" "$name drives nothing"
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isInputSignal] && $net ne "NULL" && [string match "spare_${group}_*" [$net getName]]
+                && [[$iterm getMTerm] getName] ni {CLK SCE}} {
+                fault "used spare" "$name/[[$iterm getMTerm] getName] is still on its tie net [plain [$net getName]]"
+            }
+        }
+    }
     foreach pin [dict keys $pins] {
         if {[$inst findITerm $pin] eq "NULL"} {
             fault "no such pin" "$name ([$master getName]) has no pin $pin"
@@ -283,6 +332,9 @@ foreach entry $plan {
             continue
         }
         set pin [$mterm getName]
+        if {[dict exists $used $name] && $pin ni {CLK SCE}} {
+            continue
+        }
         set net [$iterm getNet]
         set net_name [expr {$net eq "NULL" ? "(open)" : [plain [$net getName]]}]
         if {![dict exists $pins $pin]} {
@@ -403,6 +455,33 @@ foreach master [lsort -unique [lmap key [dict keys $counts] {lindex $key 0}]] {
 if {[dict size $clock_groups]} {
     set groups [lmap group [lsort [dict keys $clock_groups]] {format "%s %d" $group [dict get $clock_groups $group]}]
     note "spare flops by clock group: [join $groups {, }]"
+}
+if {[dict size $used]} {
+    note ""
+    note "used spares and their use"
+    dict for {name entry} $used {
+        lassign $entry master group region use
+        note [format "  %-22s %-18s %s %-6s %s" $name $master $group $region $use]
+    }
+    set used_counts [dict create]
+    dict for {name entry} $used {
+        lassign $entry master group region
+        dict incr used_counts "$master $region"
+        dict incr used_counts "$master total"
+    }
+    note "spares left by master and region"
+    note [format "%-18s %s %7s" master [join [lmap region $regions {format %7s $region}]] total]
+    foreach master [lsort -unique [lmap key [dict keys $counts] {lindex $key 0}]] {
+        set row [format %-18s $master]
+        foreach column [concat $regions total] {
+            set count [expr {[dict exists $counts "$master $column"] ? [dict get $counts "$master $column"] : 0}]
+            if {[dict exists $used_counts "$master $column"]} {
+                set count [expr {$count - [dict get $used_counts "$master $column"]}]
+            }
+            append row [format " %7d" $count]
+        }
+        note $row
+    }
 }
 
 # Share of the standard-cell area
@@ -539,7 +618,8 @@ if {![llength $centre_list] || !$points} {
 }
 
 # Spare table for the hand-off
-set lines_csv [list "instance,master,group,x_um,y_um,orient"]
+# After a metal-only change a last column gives each spare's use, or free.
+set lines_csv [list "instance,master,group,x_um,y_um,orient[expr {[dict size $used] ? ",use" : ""}]"]
 foreach entry $plan {
     lassign $entry name master group
     if {![dict exists $found $name]} {
@@ -547,8 +627,12 @@ foreach entry $plan {
     }
     set inst [dict get $found $name]
     lassign [$inst getLocation] x y
-    lappend lines_csv [format "%s,%s,%s,%.3f,%.3f,%s" $name [[$inst getMaster] getName] $group \
+    set line [format "%s,%s,%s,%.3f,%.3f,%s" $name [[$inst getMaster] getName] $group \
         [um [expr {$x - $die_x}]] [um [expr {$y - $die_y}]] [$inst getOrient]]
+    if {[dict size $used]} {
+        append line ,[expr {[dict exists $used $name] ? "\"[lindex [dict get $used $name] 3]\"" : "free"}]
+    }
+    lappend lines_csv $line
 }
 file mkdir [file dirname $table_file]
 set file [open $table_file w]
