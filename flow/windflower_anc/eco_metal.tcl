@@ -398,6 +398,10 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     }
 }
 close $handle
+# Nets routed again, diodes' nets among them
+set handle [open $build_dir/metal_nets.txt w]
+puts $handle [join [lsort [lmap name [dict keys $changed] {string map {\\ {}} $name}]] \n]
+close $handle
 set handle [open $build_dir/spares_used.txt w]
 puts $handle "# instance master group region x y use"
 puts $handle [join $used_lines \n]
