@@ -715,6 +715,71 @@ action for them. In run clean-8 ``make check-spares`` found all 1,480 spares
 as planned, 21 groups in each logic band and 32 in the west column, with
 21,885 um2 of cells (1.96% of the standard-cell area).
 
+Release 1.3
+-----------
+
+Release 1.3 changes one rule of the function and nothing at the block's
+boundary. When a strobe set closes on the time-out without its error strobe,
+the frame that runs next holds the adaptation of ``w0``, ``w1`` and ``s``, so
+that the reused error sample is not applied a second time (specification,
+section Reused error sample). Ports, registers, timing budgets, pins, the
+outline and the supply taps are those of release 1.2. ``CTRL`` reads back as
+written and ``STATUS.MISSING`` is set as before. A chip that never lets a set
+time out sees no difference.
+
+The change is made in the metal layers of release 1.2 from nine of its spare
+cells, all in the west column. Run metal-2 on a rebuild of release 1.2
+(run record metal-1) gives these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 50
+
+   * - Spare
+     - Group and place (um)
+     - Use
+   * - ``spare_g08_nor2``, ``spare_g08_and2``
+     - g08, (74.9, 468.7) and (76.8, 468.7)
+     - the set closes on the time-out without the error strobe
+   * - ``spare_g08_dff_1``
+     - g08, (83.0, 464.9)
+     - ``u_sample_in.ready_err_missing``, scan chain 12
+   * - ``spare_g14_dff_0``
+     - g14, (343.7, 646.4)
+     - ``u_sequencer.hold_adapt``, scan chain 10
+   * - ``spare_g13_mux2``, ``spare_g13_inv_1``
+     - g13, (226.1, 650.2) and (209.8, 650.2)
+     - the hold taken at each frame start, and its inverse
+   * - ``spare_g23_and2``, ``spare_g19_and2``
+     - g23, (493.4, 1013.0) and g19, (493.4, 831.6)
+     - ``ADAPT_C`` and ``ADAPT_S`` gated as the sequencer loads them
+   * - ``spare_g19_diode_0``
+     - g19, (518.4, 827.8)
+     - antenna diode on the inverse hold net
+
+Sign-off's frozen comparison with release 1.2's database finds no change to
+the base layers (every cell and filler in its place), the pins, the pin
+order, the outline or the TopVia1, TopMetal1, TopVia2 and TopMetal2 shapes,
+and no cell added, removed, resized or moved. Only wires and vias of Metal1
+to Metal5 differ. The stage routed 28 nets again: the eight new nets, the
+functional nets that gained or lost a pin (``frame_start``, ``err_valid_in``,
+``u_sample_in.got[2]``, the timed-out net ``_042460_``, the two settings
+nets, two reset nets, and the scan nets ``smp_x0[7]`` and
+``u_sequencer.c_q[0]`` where the two flops join their chains) and the spare
+tie nets that the used pins left. The detailed router rerouted 152 nearby
+nets as well, 180 in all. Scan chain 10 now has 426 flops and chain 12 has
+425, and a chain load takes 426 shift cycles. 1,471 spares remain, with
+71 ``sg13g2_and2_1``, 73 ``sg13g2_mux2_1``, 73 ``sg13g2_nor2_1``, 147
+inverters, 146 flops and 147 diodes among them, and the spare table of
+release 1.3's hand-off will give each spare's use.
+
+On metal-2 the worst setup slack at the slow corner is +0.229 ns in func and
+bist, against +0.233 ns on release 1.2, and the worst hold slack +0.074 ns at
+the fast corner. ``clk_core`` has 2.776 ns of insertion and 0.435 ns of skew at
+the slow corner. The release build of release 1.3 has not run, so its
+hand-off views have not been collected, and the notes give release 1.2's
+views until then.
+
 Hand-off folder
 ---------------
 

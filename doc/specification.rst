@@ -1206,7 +1206,17 @@ Every functional flop is on one of the 16 scan chains. The 148 spare flops
 chains are balanced within 5%,
 so the longest is at most 5% longer than the shortest. In run place-7 the
 6,716 scan flops make 16 chains of 419 or 420 flops, and one load takes
-420 x 40 ns = 16.8 us at 25 MHz.
+420 x 40 ns = 16.8 us at 25 MHz. Release 1.2 (run clean-8) has 6,795 scan
+flops in chains of 424 or 425.
+
+Release 1.3 puts two spare flops on chains by metal (section Metal-only
+change). ``spare_g08_dff_1`` holds ``u_sample_in.ready_err_missing`` and sits
+in chain 12 ahead of ``u_sample_in.smp_x0[10]`` in G5, and
+``spare_g14_dff_0`` holds ``u_sequencer.hold_adapt`` and sits in chain 10
+ahead of ``u_sequencer.ctrl[3]`` in G4, each on the same clock net as the
+flop after it (run metal-2). Chain 10 then has 426 flops and chain 12 has 425, there are
+6,797 scan flops, G4 holds 1,448 and G5 1,470, and a load takes 426 x 40 ns
+= 17.04 us.
 
 The shift clocks are staggered in six groups at four lanes (lanes + 2 in
 general).

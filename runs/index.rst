@@ -343,3 +343,30 @@ has run.
      - 0 (router, every ECO stage; sign-off DRC)
      - 1,115,023
      - :doc:`clean-7`
+   * - rebuild-12 (03:41 to 06:51), ``make gds views`` on 9d3ab0d at eight threads, fresh clone on a new machine, then its sign-off run
+     - sign-off: 30 checks pass, ``record`` fails on 9d3ab0d's old csv; all 16 figures equal clean-8's
+     - +0.233 (func and bist); +0.189 (shift output)
+     - 0.000
+     - +0.074 (fast, shift and capture)
+     - 0
+     - 0
+     - 1,115,023
+     - :doc:`metal-1`
+   * - metal-1, release 1.3's metal stage, first ``change.tcl``
+     - final stage; stopped on -0.048 ns (flow timing) from a long wire on ``frame_start``
+     - -0.048 (flow view)
+     - -0.085
+     - not run
+     - not run
+     - 0 (router)
+     - 1,115,023
+     - :doc:`metal-1`
+   * - metal-2, release 1.3's metal stage as committed (metal-3 repeats it)
+     - change's sign-off: 31 checks pass, ``record`` has no row yet; ``make release13-checks`` passes
+     - +0.229 (func and bist); +0.197 (shift output)
+     - 0.000
+     - +0.074 (fast, shift and capture)
+     - not run
+     - 0 (router; sign-off DRC)
+     - 1,115,023
+     - :doc:`metal-1`

@@ -36,12 +36,12 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The stage routes 29 nets again (build/release13/metal_nets.txt of run metal-3: the changed nets, the tie nets
+# The stage routes 28 nets again (build/release13/metal_nets.txt of run metal-3: the changed nets, the tie nets
 # that they leave and the diode's). The detailed router also rips up and reroutes neighbours that its new
-# wires meet, 151 more on metal-2 (180 in all, about six for each changed net), so the bound allows eight.
+# wires meet, 152 more on metal-2 (180 in all, about six for each changed net), so the bound allows eight.
 [[goal]]
 figure = "nets_rerouted"
-max = 232
+max = 224
 
 # HRESETn belongs to the AHB-Lite interface and takes its budget.
 [[timing.port]]

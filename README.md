@@ -32,7 +32,11 @@ spare cells for metal-only changes (specification, section Spare cells), and the
 carries parasitics and timing models true to each corner, the worst paths under both
 standard-cell Liberty revisions, the abstract LEF checked against the GDS and the spare table.
 
-The figures below come from clean-8 (commit 9d3ab0d) unless another run is named. Commits after
+Release 1.3, a metal-only change on release 1.2's layout, is built but not released: on this
+machine's rebuild of release 1.2 (run rebuild-12, equal to clean-8 in all 16 recorded figures)
+the change's own sign-off configuration passes 31 checks and fails only `record`, because the
+release build that records it has not run (see Release 1.3). The figures below come from
+clean-8 (commit 9d3ab0d) unless another run is named. Commits after
 9d3ab0d change the documents only. Release 1.2 needed two fixes to the ECO stages, both found
 on the way to it: the first round's merged nets kept stale guides (83b6293; clean-5 had stopped
 there on 28 shorts), and a net that the router had run along a macro halo on Metal1 kept its
@@ -72,12 +76,14 @@ The test command, run by CI, is
 
     make ci
 
-It runs `signoff run signoff/windflower_anc.toml --only lock,design,bench,mutants,coverage,faults`,
-the flow through global placement with its checks (`make ci-place`: constraints that match
+It runs `signoff run signoff/windflower_anc.toml --only lock,design,bench,mutants,coverage,faults`
+and, beside it, the same checks on release 1.3's patched copy of the RTL, model and bench
+(`make release13-ci`: `signoff run signoff/windflower_anc_release13.toml` with the same groups),
+then the flow through global placement with its checks (`make ci-place`: constraints that match
 nothing, unconstrained endpoints, illegal macros, unconnected supplies), the early
 constraint check `signoff run ... --early` on the placed database, and
 `scripts/check_floorplan.py`, which holds the placed design to the floorplan and scan
-targets, the 3:2 ratio of die and core among them. It took 8 minutes on 7074f95 (a trial of `.ci/run` from a clean clone with an empty HOME).
+targets, the 3:2 ratio of die and core among them. It took 15 minutes on 60b650b (a trial of `.ci/run` from a clean clone with an empty HOME).
 
 `make signoff` runs outside CI. It rebuilds every result from a clean checkout to the GDS
 and the hand-off views, runs the whole sign-off with `--record` (into `runs/signoff.csv`)
@@ -94,9 +100,11 @@ and then the project's own checks (`make checks`):
 | shift IR drop | `check-ir` | static drop of the shift workload at the chip's taps, at 1.25 times its power |
 | spare cells | `check-spares` | every planned spare present, of its cell, at its place and fixed, inputs on its group's tie nets, outputs open, spare flops on their recorded group's tree; count, share and largest distance to a group, and the spare table |
 
-All eight bench runs (`test=strobes`, `ahb`, `resets`, `testmode`, `workload`, `impulse`,
-`bist`, `canceller`) pass against the reference model bit for bit, also on the synthesised
-and final netlists. Together they took 78 s in clean-8's sign-off run (65 s in clean-4's, 111 s in clean-3's), over
+All nine bench runs of the released bench (`test=strobes`, `ahb`, `resets`, `testmode`,
+`workload`, `impulse`, `bist`, `canceller`, `readback`) pass against the reference model bit for
+bit, also on the synthesised and final netlists; release 1.3's patched bench adds `errhold`. `test=readback` puts a frame start in every
+cycle of a coefficient readback and checks the word against the model (review row 50). The
+first eight took 78 s in clean-8's sign-off run (65 s in clean-4's, 111 s in clean-3's), over
 the 40 s that sign-off suggests, because the canceller's convergence run alone takes about 49 s.
 `test=impulse` puts the control-filter sum just above and then just below a rounding boundary
 for 12 frames each, so that a lane sum off by 8 or more moves the speaker sample. The one
@@ -124,6 +132,7 @@ installs the Debian packages it uses.
 | `doc/` | specification, interface, integration notes and review table |
 | `runs/` | run table, run records, the sign-off record `signoff.csv` and the layout pictures |
 | `tests/faults/` | faults that sign-off plants in a copy of the project |
+| `eco/` | release 1.3's metal-only change: the patch to the RTL, model and bench, the change's connections, the start's checksum, and its make rules |
 
 `make place`, `make global_route`, `make route`, `make eco`, `make final`, `make gds` and
 `make views` rebuild the design up to that stage from a clean checkout, and `make signoff`
@@ -150,6 +159,63 @@ revisions (`scripts/lib_revisions.tcl`), the abstract LEF compared with the GDS
 (`make check-lef-gds`, `scripts/check_lef_gds.py`) and the spare table (`make check-spares`),
 with a generated manifest, into `build/handoff`. The integration notes (`doc/integration.rst`)
 describe each item.
+
+## Release 1.3
+
+Release 1.3 adds one rule (specification, section Reused error sample): the frame that runs next
+after a frame whose strobe set closed on the time-out without an error strobe holds the
+adaptation of `w0`, `w1` and `s`, so one error sample is never applied twice. It is built as a
+metal-only change on release 1.2's final layout (specification, section Metal-only change). The
+released RTL and flow stay as they are (`rtl/` is locked at 9d3ab0d); the RTL, model and bench
+change is `eco/release13/changes.patch`, which `make` applies to a copy in `build/release13/src`,
+and the stage `flow/windflower_anc/eco_metal.tcl` builds `eco/release13/change.tcl` from the
+spares of the plan. `make signoff` builds and signs off both layouts: the change's flow runs
+beside release 1.2's sign-off run, then `signoff run signoff/windflower_anc_release13.toml
+--record` and `make release13-checks` follow.
+
+The change uses 9 of the 1,480 spares, all in the west column, and adds, removes, moves or
+resizes no cell:
+
+| Spare | Group, place (um) | Use |
+|---|---|---|
+| `spare_g08_nor2`, `spare_g08_and2` | g08, (74.9, 468.7), (76.8, 468.7) | no error strobe in the closing set, and the set closing on the time-out without it |
+| `spare_g08_dff_1` | g08, (83.0, 464.9) | `u_sample_in.ready_err_missing`, on `u_clk_mux_bist` and the sample path's reset, chain 12 |
+| `spare_g14_dff_0` | g14, (343.7, 646.4) | `u_sequencer.hold_adapt`, on group 4's clock mux and the sequencer's reset, chain 10 |
+| `spare_g13_mux2`, `spare_g13_inv_1` | g13, (226.1, 650.2), (209.8, 650.2) | the hold taken at each frame start, and its inverse |
+| `spare_g23_and2`, `spare_g19_and2` | g23, (493.4, 1013.0); g19, (493.4, 831.6) | `ADAPT_C` and `ADAPT_S` gated as the sequencer loads them |
+| `spare_g19_diode_0` | g19, (518.4, 827.8) | antenna diode on the inverse hold net |
+
+Run metal-2 (run record metal-1), on rebuild-12's database, is the change as committed. Its
+stage took 1,015 s at eight threads and routed 28 nets again with 0 markers and 0 antenna nets
+after one diode; metal-3 repeated it exactly (same DEF). The change's sign-off run passes 31
+checks: frozen (0 changes to base layers, pins, pin order, outline, TopVia1, TopMetal1, TopVia2
+and TopMetal2; 0 cells added, removed, resized or moved; 180 nets rerouted, against a bound of
+224), equiv and rtl against the patched RTL and its synthesis with no new entry, bench and gatesim
+with `test=errhold`, mutants, coverage and the planted faults, timing, DRC, LVS, antennas, IR. It
+fails `record`, which has no row for release 1.3 until the release build runs with `--record`
+(signoff/pending). `make release13-checks` passes on the changed layout.
+
+| Target | Release 1.3 change (metal-2) | Release 1.2 (clean-8) |
+|---|---|---|
+| Setup, slow, func and bist | +0.229 ns (same BIST background path); typ +1.592, fast +2.379 | +0.233 |
+| Setup, shift and capture, slow | shift +0.197 (output to `ahb_hrdata[15]`), capture +15.197 | +0.189, +15.189 |
+| Hold, fast | func +0.088, bist +0.084, shift and capture +0.074 ns | +0.088, +0.081, +0.074 |
+| Hold, slow | func +0.245, bist +0.242, shift and capture +0.242 ns | +0.242, +0.239, +0.239 |
+| `clk_core` insertion and skew, slow (func, bist) | 2.776 and 0.435 ns; typ 1.761 and 0.279, fast 1.204 and 0.197 | 2.780 and 0.430 |
+| Shift groups, slow | skew G0 0.228, G1 0.202, G2 0.240, G3 0.269, G4 0.214, G5 0.253 ns | 0.228 to 0.272 |
+| Scan | 16 chains of 424 to 426 flops, 6,797 scan flops, check-scan passes | 424 or 425, 6,795 |
+| Capture, lanes 0 to 3 | 182 of 200, 179 of 195, 179 of 194, 181 of 197 | same |
+| Hold share | 3.10% | 3.10% |
+| IR, func (sign-off) | VDD 8.35 mV, VSS 5.48 mV at 97.07 mW | 8.35, 5.48 mV at 97.08 mW |
+| IR, shift at 1.25 x | VDD 3.76 mV, VSS 2.78 mV at 1.25 x 43.89 mW | 3.78, 2.79 mV |
+| Spares left | 1,471 (and2 71, mux2 73, nor2 73, inv_2 147, flops 146, diodes 147) | 1,480 |
+
+Not done yet: the release build, which is one `make signoff` on the release commit from a clean
+checkout into an empty build folder at the default eight threads, with `--record` for both
+configurations, `make checks` on both layouts, `--release` on both and `make handoff` from the
+changed layout. On this machine the rebuild of release 1.2 alone took 3 hours 13 minutes of flow
+stages, and the change with its sign-off about 1 hour 40 minutes more, so it must start at the
+beginning of a working session. Release 1.3 is not signed off until then.
 
 ## Release 1.2
 
@@ -183,8 +249,9 @@ G4 30 and G5 38. The procedure for a metal-only change is in the specification (
 cells); no such change is part of this release.
 
 What release 1.2 still lacks is listed under Open items: the routing stage runs Metal1 along
-the macro halos, the integration notes quote older runs outside the sections that name a later
-one, and the readback window against a frame start is not checked.
+the macro halos, and the frame after a set without its error strobe adapts on the reused sample
+(release 1.3). Since the release, the integration notes name the run of every figure and bring
+them to clean-8 where a record gives them, and `test=readback` checks the readback window.
 
 ## Release 1.1
 
@@ -228,9 +295,10 @@ SIGNOFF OPEN and its `--release` run SIGNOFF FAIL on setup slack.
   little (-0.194, -1.059, -1.007 and -1.962 ns), while the extraction after routing read clean-5
   0.06 ns better than clean-4. The readback multiplexers across the middle macro rows are the
   worst paths there.
-- Nothing stops a frame start or a memory clear once a readback has started, and whether the
-  word that `rb_data` takes four cycles later can then come from another read was not checked
-  (review row 50).
+- Release 1.3 is not released: its release build has not run, so its `record` check fails
+  (signoff/pending) and its hand-off is not collected. Its figures are run metal-2's.
+- The metal change's detailed route rerouted 152 nets beside the 28 that the change touched
+  (180 in all); only their Metal1 to Metal5 wires changed.
 - The abstract's one TopMetal2 obstruction covers the 32 supply pin straps on that layer; not
   tried with a chip router (review row 51).
 
@@ -253,9 +321,9 @@ SIGNOFF OPEN and its `--release` run SIGNOFF FAIL on setup slack.
 - The ECO rounds judge the buffers that they insert without parasitics, so the sizing stage
   repairs after them on the extracted wires (clean-8: -0.516 ns before sizing, after -1.258 ns
   on the first round's extraction; clean-4: -0.185 ns before sizing).
-- Most of the integration notes still quote clean-1's figures (their `|run|`) outside the
-  sections that name a later run; release 1.2's figures are in this README and run record
-  clean-7.
+- The integration notes keep run clean-1's figures where no later record gives them (pin
+  centres, per-chain table, fast-corner mean clock arrival, places of the worst IR terminals),
+  and say so.
 - The bench runs take 65 to 111 s, over sign-off's suggested 40 s. The canceller's convergence
   run takes about 49 s of it and BIST about 14 s.
 - Global route takes 24 to 28 minutes (clean-3, clean-4) against 14 on clean-2; the cause is not
