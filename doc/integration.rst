@@ -530,7 +530,9 @@ BIST runs in the functional clocking and tests all twelve macros in parallel
 through their BIST ports. A start is taken between frames. From the pin, a
 rising edge of ``test_bist_start`` starts a run, and the pin must stay high
 and low for at least 3 ``clk_core`` cycles each. With the sequencer idle the
-run is granted 5 cycles after the edge. From AHB-Lite, software writes 1 to
+run is granted 5 cycles after the edge, counted from the ``clk_core`` cycle
+in which the pin rises, and one cycle later when the rise meets the sampling
+edge. From AHB-Lite, software writes 1 to
 ``BIST_CTRL``, polls ``STATUS.BIST_DONE`` (bit 2) and reads ``BIST_RESULT``
 (0x064), in which bit 3j is lane j's coefficient bank, bit 3j+1 its reference
 bank, bit 3j+2 its filtered bank and bit 16 ``DONE``.

@@ -152,8 +152,10 @@ registers.
        rising edge starts BIST. It must stay high and low for at least 3
        ``clk_core`` cycles each. It is ignored while the core is in reset,
        and a pin that is already high when the reset ends does not start a
-       run. In test mode the controller runs on ``clk_scan5``, so a run
-       needs ``test_mode`` at 0.
+       run. An edge starts a run only if the pin was low at the fifth
+       ``clk_core`` edge after ``rst_core_n`` rises, or at a later edge
+       before the pin rises. In test mode the controller runs on
+       ``clk_scan5``, so a run needs ``test_mode`` at 0.
    * - ``test_bist_done``
      - out
      - 1
@@ -207,7 +209,8 @@ transfers get a zero-wait OKAY. Only word transfers are supported.
   the end of the data phase, and reads return the register value in the data
   phase.
 * The ERROR response takes two cycles, ``ahb_hreadyout`` low with
-  ``ahb_hresp`` high, then both high. A write that gets ERROR changes nothing.
+  ``ahb_hresp`` high, then both high. ``ahb_hresp`` is 1 only in these two
+  cycles. A write that gets ERROR changes nothing.
 * ERROR is given for an address not in the register map, for
   ``ahb_hsize`` other than word (``3'b010``), for ``ahb_haddr[1:0]`` other than
   0, for a write to a read-only register, and for a write to ``RB_SEL`` or
@@ -377,7 +380,8 @@ their values through a core reset.
      - A BIST run is requested or running. It reads 1 from the first read
        after an accepted ``START`` write until the March test ends. Until the
        core reports the run as started, ``BIST_DONE``, ``BIST_FAIL`` and
-       ``BIST_RESULT`` read as cleared.
+       ``BIST_RESULT`` read as cleared. A start that the core reset drops
+       reads 0.
    * - 2
      - ``BIST_DONE``
      - RO
@@ -390,7 +394,9 @@ their values through a core reset.
    * - 4
      - ``RB_READY``
      - RO
-     - ``RB_DATA`` holds the word for the last written ``RB_SEL``.
+     - ``RB_DATA`` holds the word for the last written ``RB_SEL``. It reads
+       0 from a core reset until ``RB_SEL`` is written again, while
+       ``RB_DATA`` keeps its word.
    * - 8
      - ``DOUBLE``
      - W1C
@@ -411,9 +417,10 @@ their values through a core reset.
 Writing 1 to bit 8, 9 or 10 clears it. Other bits of a write to ``STATUS``
 are ignored and the write gets OKAY. The sticky bits are held on the
 ``hclk`` side, so a core reset leaves them alone and ``hresetn`` clears them.
-Events that arrive while an earlier one is still crossing to the bus side are
-merged with it, and events during a bus reset or in the 2 ``clk_core`` cycles
-after it are lost.
+An event sets its bit within 300 ns. Events that arrive while an earlier one
+of the same kind is still crossing to the bus side are merged with it. Events
+in flight when ``hresetn`` falls, during the bus reset and in the 2
+``clk_core`` cycles after it may be lost.
 
 Step sizes. A step register holds an unsigned mantissa and a shift and
 means ``mant * 2^-(16+shift)``. For example 0x4_8000 is 2^-5. A zero mantissa
@@ -490,7 +497,10 @@ specification (section Resets). At the ports this means:
   the core uses the register values that software reads back.
 * While ``hresetn`` is low the core keeps running frames. After it, every
   register holds its reset value, and the core takes these values at a frame
-  start in the same way as a written setting.
+  start in the same way as a written setting. The exceptions are bits 0 to 3
+  of ``STATUS`` and ``BIST_RESULT``, which follow the core again from the
+  second ``hclk`` edge after ``hresetn`` rises, so a BIST run that continues
+  or has ended across the bus reset reports its result.
 
 Requests that meet
 ------------------
@@ -511,7 +521,8 @@ accept both.
        is free, so the setting applies to this frame or the next. Fields
        written by one AHB write always take effect together. Two writes to
        different registers can take effect in different frames unless the
-       first ends 64 cycles before the frame start.
+       first ends 64 cycles before the frame start. A later write never takes
+       effect before an earlier one.
    * - Readback against a pass
      - The coefficient bank is read for a readback only between frames, after
        the busy window. ``RB_DATA`` is the word as left by the last frame
@@ -530,8 +541,11 @@ accept both.
        frame starts. A frame that has started, or starts in the same cycle as
        the grant would, runs to the end of its busy window first. From the
        grant until the clear after BIST has finished every frame is a bypass
-       frame. A readback that is already waiting is served first. The grant
-       comes at most one frame period after the request reaches the core.
+       frame. A readback that is already waiting is served first and delays
+       the grant by 5 cycles. A ``START`` or ``RB_SEL`` write reaches the
+       core within 100 ns of the end of its data phase (for ``RB_SEL``, of
+       the answer to the readback before it). The grant comes at most one
+       frame period after the request reaches the core.
    * - BIST start while BIST runs or while the memory clear runs
      - A start while ``BIST_BUSY`` is 1 is ignored (OKAY). A start during
        the clear waits until the clear has finished.
@@ -546,7 +560,8 @@ accept both.
    * - ``hresetn`` during an AHB transfer
      - The transfer is abandoned and a write in its data phase is not done.
        A readback in flight is dropped, and ``RB_READY`` and ``RB_DATA``
-       read 0 afterwards. A BIST run continues.
+       read 0 afterwards. A BIST run continues. A setting written less than
+       64 ``clk_core`` cycles before ``hresetn`` falls may never take effect.
    * - ``rst_core_n`` during a frame or a transfer between the clocks
      - The frame is abandoned without a speaker sample. A readback or BIST
        request in flight is dropped, so ``RB_READY`` stays 0 until
@@ -559,7 +574,9 @@ accept both.
        given in the specification (section Resets), at which the outcome is
        free. After the falling edge it is ERROR or OKAY with the request
        dropped, and after the rising edge ERROR or OKAY with the request
-       carried out.
+       carried out. A write whose address phase comes before ``rst_core_n``
+       falls and whose data phase ends after it rises gets OKAY, and its
+       request is dropped.
    * - W1C write against a new event in the same cycle
      - The event wins and the bit stays 1. Events of different kinds in one
        cycle set all their bits.

@@ -635,7 +635,7 @@ whose frame would start inside the window is discarded as an overrun.
    * - without a B slice (before the first mic frame after a clear, or past
        slice 7 of a long period)
      - 242
-     - 242 to 244
+     - 242
    * - with a B slice, the mic frame included
      - 246
      - 246
@@ -941,9 +941,9 @@ cleared to 0.
 The clear starts as soon as the sequencer leaves reset (section Resets) and
 in the cycle after the ``bist_done`` pulse that ends a BIST run. Counting the
 first cycle of the sequencer out of reset as cycle 0, the write of address k
-goes out in cycle k+1, and in cycle 258 ``st_clear_done`` rises and frames
-stop being bypass frames. After BIST the clear likewise ends 258 cycles after
-it starts.
+goes out in cycle k+1, and frames that start from cycle 258 on are not bypass
+frames. ``st_clear_done`` comes from a flop and rises in cycle 259. After BIST
+the clear likewise ends 258 cycles after it starts.
 
 The clear also resets the state of the frame algorithm that lives in
 registers (handoff registers, ``e(n-1)``, ``f(n-1)``, the step terms,
@@ -1012,8 +1012,9 @@ Four runs of 10 x 256 operations are 10,240 cycles. With the guard cycles
 on either side of the ``BIST_EN`` edges and the compare pipeline, ``bist_done``
 comes 10,259 ``clk_core`` cycles (73.3 us) after ``bist_go``. It is high in
 the first cycle in which the controller is no longer busy. The 258-cycle
-clear follows, and the filters then start again from the cleared state, so a
-run takes 10,517 cycles (75.1 us) from the grant to ``STATUS.CLEAR_DONE``.
+clear starts in the next cycle, and the filters then start again from the
+cleared state, so frames are normal again from 10,518 cycles (75.1 us) after
+the grant. ``STATUS.CLEAR_DONE`` follows through its flop and the crossing.
 The done and fail levels are cleared at the next granted start and by the
 core reset.
 
