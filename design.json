@@ -52,7 +52,8 @@
       "+test=impulse",
       "+test=bist",
       "+test=canceller",
-      "+test=readback"
+      "+test=readback",
+      "+test=errhold"
     ]
   },
   "spec": "doc/specification.rst",

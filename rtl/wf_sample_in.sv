@@ -19,6 +19,7 @@ module wf_sample_in (
   input  logic        busy,
   output logic        frame_start,
   output logic        frame_mic,
+  output logic        frame_err_missing,
   output logic [15:0] smp_x0,
   output logic [15:0] smp_x1,
   output logic [15:0] smp_e,
@@ -39,6 +40,7 @@ module wf_sample_in (
   logic [5:0]  timer;
   logic        ready;
   logic        ready_missing;
+  logic        ready_err_missing;
   logic        complete;
   logic        timed_out;
 
@@ -83,15 +85,18 @@ module wf_sample_in (
       timer <= '0;
       ready <= 1'b0;
       ready_missing <= 1'b0;
+      ready_err_missing <= 1'b0;
     end else begin
       ready <= 1'b0;
       ready_missing <= 1'b0;
+      ready_err_missing <= 1'b0;
       if (complete || timed_out) begin
         got <= '0;
         open_q <= 1'b0;
         timer <= '0;
         ready <= 1'b1;
         ready_missing <= timed_out;
+        ready_err_missing <= timed_out & ~got_next[2];
       end else begin
         got <= got_next;
         if (open_q || |strobe) begin
@@ -103,6 +108,7 @@ module wf_sample_in (
   end
 
   assign frame_start = ready & ~busy;
+  assign frame_err_missing = ready_err_missing;
 
   // mic sample
   logic       mic_pending;

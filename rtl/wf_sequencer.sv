@@ -15,6 +15,7 @@ module wf_sequencer
 
   input  logic                  frame_start,
   input  logic                  frame_mic,
+  input  logic                  frame_err_missing,
   input  logic [15:0]           smp_x0,
   input  logic [15:0]           smp_x1,
   input  logic [15:0]           smp_e,
@@ -214,12 +215,26 @@ module wf_sequencer
   assign adapt_b = ctrl[4];
   assign adapt_p = ctrl[5];
 
+  // error hold
+  // The frame after one whose set closed without its error strobe would adapt on that reused sample a
+  // second time, so it runs with ADAPT_C and ADAPT_S at 0. A discarded set gives no frame start and
+  // leaves the hold alone.
+  logic hold_adapt;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_adapt <= 1'b0;
+    end else if (accept) begin
+      hold_adapt <= frame_err_missing;
+    end
+  end
+
   // The frame's settings and samples follow their sources while the sequencer is idle and hold from
   // the frame start. That is the value at the frame start, and idle_q is a register, so the frame
   // start itself drives only the state below.
   always_ff @(posedge clk) begin
     if (idle_q) begin
-      ctrl <= cfg_ctrl;
+      ctrl <= {cfg_ctrl[6:3], cfg_ctrl[2:1] & ~{2{hold_adapt}}, cfg_ctrl[0]};
       mu_c <= cfg_mu_c;
       mu_s <= cfg_mu_s;
       mu_b <= cfg_mu_b;

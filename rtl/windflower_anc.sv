@@ -158,6 +158,7 @@ module windflower_anc #(
   // sample input and noise
   logic        frame_start;
   logic        frame_mic;
+  logic        frame_err_missing;
   logic [15:0] smp_x0;
   logic [15:0] smp_x1;
   logic [15:0] smp_e;
@@ -184,6 +185,7 @@ module windflower_anc #(
     .busy           (seq_busy),
     .frame_start    (frame_start),
     .frame_mic      (frame_mic),
+    .frame_err_missing (frame_err_missing),
     .smp_x0         (smp_x0),
     .smp_x1         (smp_x1),
     .smp_e          (smp_e),
@@ -510,6 +512,7 @@ module windflower_anc #(
     .rst_n             (group_rst_n[LANES]),
     .frame_start       (frame_start),
     .frame_mic         (frame_mic),
+    .frame_err_missing (frame_err_missing),
     .smp_x0            (smp_x0),
     .smp_x1            (smp_x1),
     .smp_e             (smp_e),

@@ -63,6 +63,8 @@ package wf_model_pkg;
     int mic;
     bit mic_frame;
     bit bypass;
+    // the set closed on the time-out without an error strobe
+    bit err_missing;
   } wf_frame_in_t;
 
   typedef struct {
@@ -165,6 +167,9 @@ package wf_model_pkg;
     int err_prev;
     int f_prev;
 
+    // hold(n) of the next frame to run
+    bit hold;
+
     // 48 kHz histories and period state
     int u_hist[CANCEL_TAPS];
     int uw_hist[CANCEL_TAPS];
@@ -214,6 +219,7 @@ package wf_model_pkg;
       copy.x1f_next = x1f_next;
       copy.err_prev = err_prev;
       copy.f_prev = f_prev;
+      copy.hold = hold;
       copy.u_hist = u_hist;
       copy.uw_hist = uw_hist;
       copy.c_hist = c_hist;
@@ -245,7 +251,7 @@ package wf_model_pkg;
       for (int k = 0; k < MODEL_TAPS; k++)
         sum = sum * 3 + s[k] + 5 * b[k] + 7 * b_gain[k] + 11 * v_hist[k] + 13 * u_hist[k] + 17 * uw_hist[k];
       for (int i = 0; i < PREFILTER_TAPS + 2; i++) sum = sum * 3 + c_hist[i] + ((i <= PREFILTER_TAPS) ? 5 * a[i] : 0);
-      sum = sum * 3 + x0f_next + 5 * x1f_next + 7 * err_prev + 11 * f_prev + 13 * period_frame + 17 * int'(period_active);
+      sum = sum * 3 + x0f_next + 5 * x1f_next + 7 * err_prev + 11 * f_prev + 13 * period_frame + 17 * int'(period_active) + 19 * int'(hold);
       sum = sum * 3 + spk_sum + 5 * acc_b + 7 * me_b + 11 * qp_prev + 13 * qb_last + 17 * uwn_last;
       sum = sum * 3 + power_c + 5 * power_uw + 7 * lfsr + 11 * frame_count + 13 * last_mic_frame + 17 * int'(have_mic_frame);
       return sum;
@@ -256,6 +262,7 @@ package wf_model_pkg;
       frame_count = 0;
       have_mic_frame = 0;
       last_mic_frame = 0;
+      hold = 0;
       clear();
     endfunction
 
@@ -320,6 +327,12 @@ package wf_model_pkg;
       bit [15:0] noise_bits;
       int v;
       bit anc_en;
+      bit held;
+
+      // Every frame start, bypass frames included, takes the hold and sets
+      // it from its own set. The memory clear leaves it alone.
+      held = hold;
+      hold = in.err_missing;
 
       noise_bits = lfsr_advance();
       v = cfg.ctrl[CTRL_NOISE_EN] ? (to_signed16(noise_bits) >>> cfg.noise_shift) : 0;
@@ -353,7 +366,7 @@ package wf_model_pkg;
         y = rnd22(acc);
         anc_en = cfg.ctrl[CTRL_ANC_EN];
         out.spk = sat16(longint'(in.fwd) - (anc_en ? y : 0) + v);
-        me_c = (anc_en && cfg.ctrl[CTRL_ADAPT_C]) ? step(err_prev, cfg.mu_c) : 0;
+        me_c = (anc_en && cfg.ctrl[CTRL_ADAPT_C] && !held) ? step(err_prev, cfg.mu_c) : 0;
         for (int k = 0; k < CONTROL_TAPS; k++) begin
           if (cfg.tapen_c0[k / 8]) w0[k] = sat24(w0[k] + delta(me_c, x0f_hist[k], UNITY_GAIN));
           if (cfg.tapen_c1[k / 8]) w1[k] = sat24(w1[k] + delta(me_c, x1f_hist[k], UNITY_GAIN));
@@ -385,7 +398,7 @@ package wf_model_pkg;
         for (int k = 0; k < MODEL_TAPS; k++)
           if (cfg.tapen_s[k / 8]) acc += longint'(s[k]) * v_hist[k];
         f = sat16(longint'(in.err) - rnd22(acc));
-        me_a = cfg.ctrl[CTRL_ADAPT_S] ? step(f_prev, cfg.mu_s) : 0;
+        me_a = (cfg.ctrl[CTRL_ADAPT_S] && !held) ? step(f_prev, cfg.mu_s) : 0;
         for (int k = 0; k < MODEL_TAPS; k++)
           if (cfg.tapen_s[k / 8]) s[k] = sat24(s[k] + delta(me_a, v_hist[k + 1], UNITY_GAIN));
         err_prev = in.err;
@@ -561,6 +574,7 @@ package wf_model_pkg;
     bit mic_pending;
     bit ev_double;
     bit ev_missing;
+    bit err_missing;
 
     function new();
       reset();
@@ -576,10 +590,12 @@ package wf_model_pkg;
       mic_pending = 0;
       ev_double = 0;
       ev_missing = 0;
+      err_missing = 0;
     endfunction
 
     // valid/data order: ref0, ref1, err, fwd. Returns 1 when a set is complete
-    // in this cycle; the frame then starts in the next cycle.
+    // in this cycle; the frame then starts in the next cycle. err_missing
+    // then tells whether it closed on the time-out without an error strobe.
     function bit cycle(longint now, bit [3:0] valid, int data[4], bit mic_valid, int mic_data);
       bit complete;
       complete = 0;
@@ -602,9 +618,11 @@ package wf_model_pkg;
       if (collecting) begin
         if (pending[0] && pending[1] && pending[2] && pending[3]) begin
           complete = 1;
+          err_missing = 0;
         end else if (now - first_cycle >= SET_LAST) begin
           complete = 1;
           ev_missing = 1;
+          err_missing = !pending[2];
         end
       end
       if (complete) begin

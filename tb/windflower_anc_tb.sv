@@ -307,6 +307,7 @@ package wf_bench_pkg;
   bit latency_reported = 0;
   int fbc_offset = -1;
   int discards = 0;
+  int held_frames = 0;
   bit expect_overrun = 0;
 
   // a set whose spacing leaves the decision to the design
@@ -353,6 +354,7 @@ package wf_bench_pkg;
     merge_candidates();
     apply_versions(start);
     mode = frame_mode(start);
+    if (cand[primary()].hold && mode == 0) held_frames++;
     foreach (bypass[c]) bypass[c] = (mode == 1);
     if (mode == 2) begin
       was_alive = alive;
@@ -414,6 +416,7 @@ package wf_bench_pkg;
     in.mic = 0;
     in.mic_frame = 0;
     in.bypass = 0;
+    in.err_missing = strobes.err_missing;
     if (deferred) begin
       fail("bench: a strobe set completed while the previous one is undecided");
       deferred = 0;
@@ -2220,14 +2223,7 @@ package wf_bench_pkg;
     string side;
 
     make_samples(sample);
-    with_mic = 0;
-    mic_value = 0;
-    if (frames_to_mic <= 0) begin
-      with_mic = 1;
-      mic_value = make_mic();
-      frames_to_mic = mic_every;
-    end
-    frames_to_mic--;
+    with_mic = mic_turn(mic_value);
     watch_start(filter, tap);
 
     @(posedge ahb.hclk);
@@ -2349,6 +2345,270 @@ package wf_bench_pkg;
   endtask
 
   // ------------------------------------------------------------------
+  // Reused error sample
+  // ------------------------------------------------------------------
+  // inputs of a set, in the order ref0, ref1, err, fwd from bit 0
+  localparam bit [3:0] SET_FULL = 4'b1111;
+  localparam bit [3:0] SET_NO_ERROR = 4'b1011;
+  localparam bit [3:0] SET_NO_REF0 = 4'b1110;
+  localparam bit [3:0] SET_NO_REF1 = 4'b1101;
+  localparam bit [3:0] SET_NO_FWD = 4'b0111;
+  localparam int ERROR_STRONG = 20000;
+  localparam int HOLD_WARM_FRAMES = 120;
+  // spacing from a frame start to a set that must be discarded
+  localparam int OVERRUN_SPACING = 100;
+  localparam int OVERRUN_TIMEOUT_FIRST = 20;
+
+  // the mic strobe every mic_every frames, as run_frame sends it
+  function bit mic_turn(output int mic_value);
+    mic_value = 0;
+    frames_to_mic--;
+    if (frames_to_mic >= 0) return 0;
+    frames_to_mic = mic_every - 1;
+    mic_value = make_mic();
+    return 1;
+  endfunction
+
+  // the first input present, whose strobe opens the set
+  function bit opens_set(bit [3:0] present, int channel);
+    for (int i = 0; i < channel; i++) if (present[i]) return 0;
+    return present[channel];
+  endfunction
+
+  // One frame from the inputs set in `present`. A set that leaves one out
+  // closes on the time-out, and the frame starts 48 cycles after its first
+  // strobe. With strong_error the error sample is ERROR_STRONG.
+  task run_set(bit [3:0] present, bit strong_error);
+    int sample[4];
+    int mic_value;
+    bit with_mic;
+    longint start;
+    longint first;
+    start = pick_start(80);
+    make_samples(sample);
+    if (strong_error) sample[2] = ERROR_STRONG;
+    with_mic = mic_turn(mic_value);
+    if (present == SET_FULL) begin
+      first = start - 1;
+      for (int i = 0; i < 4; i++) schedule_strobe(i, first, sample[i]);
+    end else begin
+      first = start - 48;
+      for (int i = 0; i < 4; i++) if (present[i]) schedule_strobe(i, first + (opens_set(present, i) ? 0 : rand_range(0, 20)), sample[i]);
+    end
+    if (with_mic) schedule_strobe(4, first, mic_value);
+    wait_until(start + 1);
+    if (last_start != start) fail($sformatf("set with inputs 0x%0h from cycle %0d: no frame start at %0d", present, first, start));
+    if (stimulus == STIM_PLANT) plant_shift(last_spk, sample[0]);
+    next_start = start + frame_spacing;
+  endtask
+
+  // A set inside the busy window of the frame that has just started, all in
+  // one cycle when complete, or closing on the time-out inside the window.
+  task discarded_set(bit [3:0] present);
+    int sample[4];
+    int discards_before;
+    longint base;
+    longint first;
+    longint start;
+    base = last_start;
+    discards_before = discards;
+    make_samples(sample);
+    if (present == SET_FULL) begin
+      first = base + OVERRUN_SPACING;
+      start = first + 1;
+      for (int i = 0; i < 4; i++) schedule_strobe(i, first, sample[i]);
+    end else begin
+      first = base + OVERRUN_TIMEOUT_FIRST;
+      start = first + 48;
+      for (int i = 0; i < 4; i++) if (present[i]) schedule_strobe(i, first + (opens_set(present, i) ? 0 : rand_range(0, 10)), sample[i]);
+    end
+    wait_until(start + SPK_TIMEOUT + 2);
+    wait_outputs();
+    if (discards == discards_before) fail($sformatf("set with inputs 0x%0h at %0d cycles into a frame was not discarded", present, start - base));
+    next_start = cycle + 60;
+  endtask
+
+  // one word over the bus, also judged against the model
+  task read_word(int filter, int tap, output bit [31:0] word);
+    bit ok;
+    watch_start(filter, tap);
+    readback(filter, tap, word, ok);
+    if (ok) watch_judge($sformatf("errhold: readback filter %0d tap %0d", filter, tap), word);
+    else rb_watch = 0;
+  endtask
+
+  // error strobe of frame n, as a cycle of its set counted from t0
+  localparam int ERROR_NEVER = -1;
+  localparam int ERROR_LAST_IN_SET = 47;
+  localparam int ERROR_AFTER_SET = 48;
+
+  // A set that closes on the time-out in cycle t0+47, with the error strobe
+  // in cycle t0+error_cycle. With the error in the last cycle of the set,
+  // ref1 is the input left out. With the error after the set, the other
+  // three come early and the error strobe opens a set of its own, which times
+  // out inside the busy window and is discarded.
+  task run_edge_set(int error_cycle, bit strong_error);
+    int sample[4];
+    int mic_value;
+    bit with_mic;
+    int discards_before;
+    longint start;
+    longint first;
+    start = pick_start(80);
+    first = start - 48;
+    make_samples(sample);
+    if (strong_error) sample[2] = ERROR_STRONG;
+    with_mic = mic_turn(mic_value);
+    discards_before = discards;
+    schedule_strobe(0, first, sample[0]);
+    if (error_cycle > ERROR_LAST_IN_SET) schedule_strobe(1, first + rand_range(0, 20), sample[1]);
+    schedule_strobe(2, first + error_cycle, sample[2]);
+    schedule_strobe(3, first + rand_range(0, 20), sample[3]);
+    if (with_mic) schedule_strobe(4, first, mic_value);
+    wait_until(start + 1);
+    if (last_start != start) fail($sformatf("error strobe at t0+%0d: no frame start at t0+48 (cycle %0d)", error_cycle, start));
+    if (stimulus == STIM_PLANT) plant_shift(last_spk, sample[0]);
+    next_start = start + frame_spacing;
+
+    if (error_cycle > ERROR_LAST_IN_SET) begin
+      wait_until(first + error_cycle + 48);
+      wait_outputs();
+      if (discards != discards_before + 1) fail($sformatf("error strobe at t0+%0d: the set that it opened was not discarded", error_cycle));
+    end
+  endtask
+
+  // Frame n closes on the time-out after a frame with a strong error, so
+  // frame n adapts on e(n-1). Frame n+1 holds w0, w1 and s when the error
+  // strobe of frame n was missing from its set, and adapts otherwise. Frame
+  // n+2 adapts on the strong error of frame n+1. The words are read in the
+  // idle time between frames.
+  task check_hold_directly(int error_cycle);
+    int filters[3] = '{RB_W0, RB_W1, RB_S};
+    string names[3] = '{"w0", "w1", "s"};
+    // A tap stays put when its history word is close to zero, so each filter
+    // is judged on four taps and counts as moved when any of them moves.
+    int taps[3][4] = '{'{3, 17, 40, 101}, '{70, 9, 33, 88}, '{5, 21, 60, 117}};
+    // b tap 1 is in slice 0, which frame n+1 runs as a mic frame
+    int b_tap = 1;
+    bit [31:0] words[4][3][4];
+    bit [31:0] b_words[4];
+    bit hold_expected;
+    string where;
+    hold_expected = (error_cycle == ERROR_NEVER || error_cycle > ERROR_LAST_IN_SET);
+    where = (error_cycle == ERROR_NEVER) ? "no error strobe" : $sformatf("error strobe at t0+%0d", error_cycle);
+
+    while (frames_to_mic != 2) run_frame();
+    run_set(SET_FULL, 1);
+    for (int point = 0; point < 4; point++) begin
+      wait_outputs();
+      wait_until(last_start + WINDOW_LIMIT + 2);
+      for (int f = 0; f < 3; f++)
+        for (int i = 0; i < 4; i++) read_word(filters[f], taps[f][i], words[point][f][i]);
+      read_word(RB_B, b_tap, b_words[point]);
+
+      // frames n and n+1 are judged before frame n+2 starts
+      if (point >= 2) begin
+        for (int f = 0; f < 3; f++) begin
+          string message;
+          string tap_list;
+          int first_moved[4];
+          for (int p = 1; p <= point; p++) begin
+            first_moved[p] = -1;
+            for (int i = 3; i >= 0; i--) if (words[p][f][i] != words[p - 1][f][i]) first_moved[p] = i;
+          end
+          tap_list = $sformatf("taps %0d, %0d, %0d and %0d", taps[f][0], taps[f][1], taps[f][2], taps[f][3]);
+          message = "";
+          if (point == 2 && first_moved[1] < 0) message = $sformatf("%s did not move in frame n (%s)", names[f], tap_list);
+          if (point == 2 && hold_expected && first_moved[2] >= 0)
+            message = $sformatf("%s tap %0d moved from 0x%08h to 0x%08h in frame n+1, after a reused error sample", names[f], taps[f][first_moved[2]],
+                                words[1][f][first_moved[2]], words[2][f][first_moved[2]]);
+          if (point == 2 && !hold_expected && first_moved[2] < 0)
+            message = $sformatf("%s did not move in frame n+1, although frame n had its own error sample (%s)", names[f], tap_list);
+          if (point == 3 && first_moved[3] < 0) message = $sformatf("%s did not move in frame n+2 (%s)", names[f], tap_list);
+          if (message != "") begin
+            fail($sformatf("%s: %s", where, message));
+            $display("BENCH FAIL errhold, %s: %s", where, message);
+          end
+        end
+      end
+
+      if (point < 3) next_start = cycle + 60;
+      if (point == 0 && error_cycle == ERROR_NEVER) run_set(SET_NO_ERROR, 0);
+      else if (point == 0) run_edge_set(error_cycle, 1);
+      else if (point == 1) run_set(SET_FULL, 1);
+      else if (point == 2) run_set(SET_FULL, 0);
+    end
+
+    for (int f = 0; f < 3; f++)
+      for (int i = 0; i < 4; i++)
+        $display("%s: %s tap %0d before frame n and after frames n, n+1 and n+2: 0x%08h 0x%08h 0x%08h 0x%08h",
+                 where, names[f], taps[f][i], words[0][f][i], words[1][f][i], words[2][f][i], words[3][f][i]);
+    begin
+      string outcome;
+      outcome = (b_words[2] != b_words[1]) ? "moved" : "did not move";
+      $display("%s: b tap %0d %s in frame n+1", where, b_tap, outcome);
+    end
+  endtask
+
+  task test_errhold();
+    start_up();
+    configure(CTRL_ALL, MU_C_WORK, MU_S_WORK, MU_B_WORK, MU_P_WORK, 4'd0);
+    stimulus = STIM_PLANT;
+    frame_spacing = 365;
+    max_spread = 16;
+    next_start = cycle + 80;
+    run_frames(HOLD_WARM_FRAMES);
+
+    // error strobe never, in the last cycle of its set and just after it
+    check_hold_directly(ERROR_NEVER);
+    check_flags(0, 1, 0, "no error strobe");
+    check_hold_directly(ERROR_LAST_IN_SET);
+    check_flags(0, 1, 0, "error strobe at t0+47");
+    check_hold_directly(ERROR_AFTER_SET);
+    check_flags(0, 1, 1, "error strobe at t0+48");
+
+    // error strobe missing at points of the convergence run
+    for (int point = 0; point < 4; point++) begin
+      run_frames(30);
+      run_set(SET_NO_ERROR, 0);
+    end
+    run_frames(4);
+
+    // two in a row, and a miss followed by a set missing only a reference
+    run_set(SET_NO_ERROR, 0);
+    run_set(SET_NO_ERROR, 0);
+    run_frames(3);
+    run_set(SET_NO_ERROR, 0);
+    run_set(SET_NO_REF0, 0);
+    run_frames(3);
+
+    // only a reference or the forward input missing: no hold
+    run_set(SET_NO_REF1, 0);
+    run_frames(2);
+    run_set(SET_NO_FWD, 0);
+    run_frames(2);
+
+    // A discarded set between two frames neither sets nor clears the hold,
+    // whether it is complete or closes on the time-out.
+    run_set(SET_NO_ERROR, 0);
+    discarded_set(SET_FULL);
+    run_frames(3);
+    run_set(SET_NO_ERROR, 0);
+    discarded_set(SET_NO_REF0);
+    run_frames(3);
+    run_set(SET_NO_ERROR, 0);
+    discarded_set(SET_NO_ERROR);
+    run_frames(3);
+    run_set(SET_FULL, 1);
+    discarded_set(SET_NO_ERROR);
+    run_frames(3);
+    check_flags(0, 1, 1, "reused error sample");
+
+    wait_outputs();
+    check_coefficients("errhold", 2);
+  endtask
+
+  // ------------------------------------------------------------------
   // Run
   // ------------------------------------------------------------------
   task run();
@@ -2390,12 +2650,14 @@ package wf_bench_pkg;
       "bist": test_bist();
       "testmode": test_testmode();
       "readback": test_readback();
+      "errhold": test_errhold();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_outputs();
     wait_cycles(20);
 
-    $display("frames %0d, speaker samples %0d, canceller samples %0d, discarded sets %0d, readbacks of a later frame %0d", frames_started, spk_seen, fbc_seen, discards, readback_later);
+    $display("frames %0d, speaker samples %0d, canceller samples %0d, discarded sets %0d, readbacks of a later frame %0d, frames held after a reused error sample %0d",
+             frames_started, spk_seen, fbc_seen, discards, readback_later, held_frames);
     $display("FIGURE frame_cycles %0d", frame_window);
     $display("FIGURE latency_cycles %0d", latency_max);
     $display("canceller sample %0d cycles after its frame start", fbc_offset);
