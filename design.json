@@ -6,6 +6,7 @@
     "rtl/wf_clock_mux.sv",
     "rtl/wf_sync.sv",
     "rtl/wf_reset_sync.sv",
+    "rtl/wf_reset_bridge.sv",
     "rtl/wf_sram_2p_256x32.sv",
     "rtl/wf_sram_2p_256x16.sv",
     "rtl/wf_cdc_pulse.sv",

@@ -5,7 +5,6 @@
 module wf_cdc_bus (
   input  logic        hclk,
   input  logic        hresetn,
-  input  logic        rst_core_n,
   input  logic        test_mode,
   output logic        core_ready,
   input  logic        reg_settings_write,
@@ -67,14 +66,17 @@ module wf_cdc_bus (
 
   // handshake resets
   // The bus side of every handshake is held while the core is in reset, and the core side while the
-  // bus is in reset. Both inputs of each AND come from synchronizers of the same clock.
+  // bus is in reset. The other domain's reset enters on this domain's edges, so a register on its own
+  // domain's reset never samples logic that the other reset has cleared in mid-cycle. The core reset
+  // is taken after the core's reset pipe, which holds it low for more than one hclk period.
   logic core_ready_h;
   logic bus_rst_n;
   logic core_hs_rst_n;
 
-  wf_reset_sync u_core_reset_bus_sync (
+  wf_reset_bridge u_core_reset_bus_sync (
     .clk       (hclk),
-    .rst_n_in  (rst_core_n),
+    .rst_n     (hresetn),
+    .rst_n_in  (core_rst_n),
     .test_mode (test_mode),
     .rst_n_out (core_ready_h)
   );
@@ -261,13 +263,43 @@ module wf_cdc_bus (
   );
 
   // status levels
+  logic bist_done_sync;
+  logic bist_busy_sync;
+
   wf_sync #(
-    .WIDTH (19)
+    .WIDTH (3)
   ) u_status_sync (
     .clk   (hclk),
     .rst_n (hresetn),
-    .d     ({bist_fail_vec, bist_fail_level, bist_done_level, bist_busy, st_clear_done}),
-    .q     ({reg_bist_fail_vec, reg_bist_fail, reg_bist_done, reg_bist_busy, reg_clear_done})
+    .d     ({bist_done_level, bist_busy, st_clear_done}),
+    .q     ({bist_done_sync, bist_busy_sync, reg_clear_done})
   );
+
+  // BIST result
+  // The fail level and flags are taken once, as the synchronized done level rises. The core sets them on
+  // the edge that raises done, so they have settled by then and a read never shows DONE without the run's
+  // result. DONE is masked while busy is seen, so no read shows both.
+  logic        result_done_q;
+  logic        result_fail_q;
+  logic [14:0] result_flags_q;
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      result_done_q <= 1'b0;
+      result_fail_q <= 1'b0;
+      result_flags_q <= '0;
+    end else begin
+      result_done_q <= bist_done_sync;
+      if (bist_done_sync && !result_done_q) begin
+        result_fail_q <= bist_fail_level;
+        result_flags_q <= bist_fail_vec;
+      end
+    end
+  end
+
+  assign reg_bist_busy = bist_busy_sync;
+  assign reg_bist_done = result_done_q & ~bist_busy_sync;
+  assign reg_bist_fail = result_fail_q & reg_bist_done;
+  assign reg_bist_fail_vec = result_flags_q & {15{reg_bist_done}};
 
 endmodule

@@ -166,7 +166,10 @@ module wf_sequencer
   logic            clearing;
   logic [8:0]      clear_count;
   logic            bist_active;
+  logic            bist_running;
   logic            bist_pending;
+  logic            bist_grant_q;
+  logic            bist_withdrawn;
   logic            state_clear;
 
   assign state_clear = bist_done;
@@ -808,9 +811,9 @@ module wf_sequencer
   int rb_local;
 
   always_comb begin
-    rb_index = (rb_filter == 3'd4) ? int'(rb_tap[3:0]) : int'(rb_tap[6:0]);
+    rb_index = rb_filter[2] ? int'(rb_tap[3:0]) : int'(rb_tap[6:0]);
     rb_lane = '0;
-    if (rb_filter == 3'd4) begin
+    if (rb_filter[2]) begin
       rb_lane = 8'(rb_index / 4);
       rb_local = rb_index % 4;
     end else begin
@@ -839,6 +842,13 @@ module wf_sequencer
   assign idle = !busy_q && !frame_start && !clearing && !bist_active && rb_count == '0;
   assign next_rb = idle && rb_pending;
 
+  // BIST grant
+  // The grant is decided a cycle ahead, so a frame that starts in the cycle it takes effect withdraws it and
+  // runs first. The request then waits for the next idle cycle.
+  assign bist_withdrawn = bist_grant_q & frame_start;
+  assign bist_go = bist_grant_q & ~frame_start;
+  assign bist_active = bist_running & ~bist_withdrawn;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rb_pending <= 1'b0;
@@ -847,11 +857,11 @@ module wf_sequencer
       rb_done <= 1'b0;
       rb_data <= '0;
       bist_pending <= 1'b0;
-      bist_active <= 1'b0;
-      bist_go <= 1'b0;
+      bist_running <= 1'b0;
+      bist_grant_q <= 1'b0;
     end else begin
       rb_done <= 1'b0;
-      bist_go <= 1'b0;
+      bist_grant_q <= 1'b0;
       if (rb_req) begin
         rb_pending <= 1'b1;
       end
@@ -867,16 +877,19 @@ module wf_sequencer
           rb_data <= lane_coef_rd_data[32 * int'(rb_lane_q) +: 32];
         end
       end
-      if (bist_req && !bist_active) begin
+      if ((bist_req && !bist_active) || bist_withdrawn) begin
         bist_pending <= 1'b1;
+      end
+      if (bist_withdrawn) begin
+        bist_running <= 1'b0;
       end
       if (idle && !rb_pending && bist_pending) begin
         bist_pending <= 1'b0;
-        bist_active <= 1'b1;
-        bist_go <= 1'b1;
+        bist_running <= 1'b1;
+        bist_grant_q <= 1'b1;
       end
       if (bist_done) begin
-        bist_active <= 1'b0;
+        bist_running <= 1'b0;
       end
     end
   end

@@ -118,8 +118,11 @@ module windflower_anc #(
     .rst_n_out (bist_rst_n)
   );
 
-  wf_reset_sync u_hreset_core_sync (
+  // The bus reset reaches the core side of the crossings on a clk_core edge, so that every core register
+  // sees it as a synchronous clear and none can sample a half-cleared handshake.
+  wf_reset_bridge u_hreset_core_sync (
     .clk       (clk_bist),
+    .rst_n     (core_rst_n),
     .rst_n_in  (hresetn),
     .test_mode (test_mode),
     .rst_n_out (hreset_core_n)
@@ -338,7 +341,6 @@ module windflower_anc #(
   wf_cdc_bus u_cdc_bus (
     .hclk               (clk_bus),
     .hresetn            (hresetn),
-    .rst_core_n         (rst_core_n),
     .test_mode          (test_mode),
     .core_ready         (core_ready),
     .reg_settings_write (reg_settings_write),

@@ -1,0 +1,22 @@
+// Reset from the other clock domain, asserted and released on this domain's edges
+module wf_reset_bridge (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic rst_n_in,
+  input  logic test_mode,
+  output logic rst_n_out
+);
+
+  logic sync_n;
+
+  wf_sync u_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (rst_n_in),
+    .q     (sync_n)
+  );
+
+  // Scan drives the reset straight from the pin so that the tester controls it.
+  assign rst_n_out = test_mode ? rst_n_in : sync_n;
+
+endmodule
