@@ -54,7 +54,9 @@
       "+test=bist",
       "+test=canceller",
       "+test=readback",
-      "+test=errhold"
+      "+test=errhold",
+      "+test=rbreserved",
+      "+test=bistgrant"
     ]
   },
   "spec": "doc/specification.rst",

@@ -72,6 +72,9 @@ package wf_model_pkg;
     bit fbc_valid;
     int fbc;
     bit p_frame;
+    // the injected noise v, and whether a canceller slice ran
+    int noise;
+    bit b_slice;
   } wf_frame_out_t;
 
   function automatic wf_config_t reset_config();
@@ -339,6 +342,8 @@ package wf_model_pkg;
       out.fbc_valid = in.mic_frame;
       out.fbc = in.mic;
       out.p_frame = 0;
+      out.noise = v;
+      out.b_slice = 0;
       if (in.mic_frame) begin
         have_mic_frame = 1;
         last_mic_frame = frame_count;
@@ -409,6 +414,7 @@ package wf_model_pkg;
       if (period_active && period_frame < 8) begin
         bit fbc_en;
         int me;
+        out.b_slice = 1;
         fbc_en = cfg.ctrl[CTRL_FBC_EN];
         me = (fbc_en && cfg.ctrl[CTRL_ADAPT_B]) ? me_b : 0;
         for (int lane = 0; lane < LANES; lane++) begin
@@ -531,20 +537,21 @@ package wf_model_pkg;
       first_tap = cfg.tapen_p[0] ? a[1] : 0;
     endfunction
 
-    // The readback word {gain, coefficient}; prefilter tap t is a(t+1).
+    // The readback word {gain, coefficient} for the RB_SEL filter code and
+    // 8-bit tap field. Prefilter tap t is a(t+1), and codes 5 to 7 read as 4.
     function bit [31:0] read_word(int filter, int tap);
       bit [23:0] coef;
       bit [7:0] gain;
       gain = 8'(UNITY_GAIN);
       case (filter)
-        RB_W0: coef = 24'(w0[tap]);
-        RB_W1: coef = 24'(w1[tap]);
-        RB_S: coef = 24'(s[tap]);
+        RB_W0: coef = 24'(w0[tap % CONTROL_TAPS]);
+        RB_W1: coef = 24'(w1[tap % CONTROL_TAPS]);
+        RB_S: coef = 24'(s[tap % MODEL_TAPS]);
         RB_B: begin
-          coef = 24'(b[tap]);
-          gain = 8'(b_gain[tap]);
+          coef = 24'(b[tap % CANCEL_TAPS]);
+          gain = 8'(b_gain[tap % CANCEL_TAPS]);
         end
-        default: coef = 24'(a[tap + 1]);
+        default: coef = 24'(a[tap % PREFILTER_TAPS + 1]);
       endcase
       return {gain, coef};
     endfunction

@@ -60,6 +60,10 @@ package wf_bench_pkg;
   // Timing rules from the specification, in clk_core cycles
   localparam int LATENCY_LIMIT = 160;
   localparam int WINDOW_LIMIT = 260;
+  // busy window of a frame that runs: without a canceller slice, with one, P frame
+  localparam int WINDOW_NO_SLICE = 242;
+  localparam int WINDOW_SLICE = 246;
+  localparam int WINDOW_P_FRAME = 254;
   // closest frame starts with the decimators' strobes within 32 cycles
   localparam int START_SPACING_MIN = 364 - 32;
   localparam int SETTINGS_WINDOW = 64;
@@ -73,9 +77,12 @@ package wf_bench_pkg;
   // synchronise the pin and form the request, 2 more to the grant, measured on the RTL
   localparam int BIST_GRANT_TO_DONE = 10259;
   localparam int BIST_PIN_TO_GRANT = 5;
+  localparam int BIST_PIN_TO_REQUEST = 3;
+  localparam int BIST_STATUS_POLLS = 8;
   localparam int SPK_TIMEOUT = 200;
-  // reset lengths: one period of the reset's own clock, and the 1 us chip-level pulse
-  localparam int CORE_RESET_MIN = 1;
+  // reset lengths: the specification's minimum (60 ns of rst_core_n, here 9 core cycles, and one hclk
+  // period of hresetn), and the 1 us chip-level pulse
+  localparam int CORE_RESET_MIN = 9;
   localparam int BUS_RESET_MIN = 1;
   localparam int CORE_RESET_LONG = 141;
   localparam int BUS_RESET_LONG = 50;
@@ -230,9 +237,14 @@ package wf_bench_pkg;
     for (int c = 0; c < CANDIDATES; c++) if (alive[c]) cand[c].core_reset();
   endfunction
 
+  // A lone candidate keeps no tag of a fork that was decided before the clear.
   function void models_clear();
+    int count;
     for (int c = 0; c < CANDIDATES; c++) if (alive[c]) cand[c].clear();
     merge_candidates();
+    count = 0;
+    for (int c = 0; c < CANDIDATES; c++) if (alive[c]) count++;
+    if (count == 1) cand_tag[primary()] = "spec";
   endfunction
 
   // ------------------------------------------------------------------
@@ -340,6 +352,11 @@ package wf_bench_pkg;
   endfunction
 
   int last_spk = 0;
+  // speaker sample of the last frame as a frame that runs and as a bypass
+  // frame, and its busy window from the specification
+  int last_run_spk = 0;
+  int last_bypass_spk = 0;
+  int last_window = 0;
 
   function void start_frame(longint start, wf_frame_in_t base);
     expect_t spk_entry;
@@ -350,6 +367,7 @@ package wf_bench_pkg;
     int kind;
     bit bypass[CANDIDATES];
     bit was_alive[CANDIDATES];
+    bit run_seen;
 
     merge_candidates();
     apply_versions(start);
@@ -373,6 +391,7 @@ package wf_bench_pkg;
     fbc_entry.start = start;
     fbc_entry.number = frames_started;
     kind = KIND_PLAIN;
+    run_seen = 0;
     for (int c = 0; c < CANDIDATES; c++) begin
       wf_frame_in_t in;
       wf_frame_out_t out;
@@ -393,6 +412,12 @@ package wf_bench_pkg;
       fbc_entry.has[c] = out.fbc_valid;
       fbc_entry.value[c] = out.fbc;
       if (rb_watch) rb_words[c].push_back(cand[c].read_word(rb_filter, rb_tap));
+      last_bypass_spk = sat16(longint'(in.fwd) + out.noise);
+      if (!in.bypass && !run_seen) begin
+        run_seen = 1;
+        last_run_spk = out.spk;
+        last_window = out.p_frame ? WINDOW_P_FRAME : out.b_slice ? WINDOW_SLICE : WINDOW_NO_SLICE;
+      end
       if (c == primary()) begin
         kind = in.bypass ? KIND_BYPASS : out.fbc_valid ? KIND_MIC : out.p_frame ? KIND_P : KIND_PLAIN;
         last_spk = out.spk;
@@ -1290,11 +1315,23 @@ package wf_bench_pkg;
     if (bist_done_count == count_before) fail("core.test_bist_done did not rise");
   endtask
 
+  // The done level reaches STATUS a few bus cycles after the pin, so the
+  // bench polls STATUS.BIST_DONE first, as software does.
+  task wait_bist_status(output bit [31:0] status);
+    int polls;
+    polls = 0;
+    do begin
+      reg_read(A_STATUS, status);
+      polls++;
+    end while (!status[ST_BIST_DONE] && polls < BIST_STATUS_POLLS);
+  endtask
+
   task check_bist_result(string where);
     bit [31:0] result;
     bit [31:0] status;
     if (core.test_bist_fail) fail($sformatf("%s: core.test_bist_fail is high", where));
     if (!core.test_bist_done) fail($sformatf("%s: core.test_bist_done is low", where));
+    wait_bist_status(status);
     reg_read(A_BIST_RESULT, result);
     if (result[14:0] != 0 || !result[16]) fail($sformatf("%s: BIST_RESULT 0x%08h", where, result));
     reg_read(A_STATUS, status);
@@ -2116,7 +2153,7 @@ package wf_bench_pkg;
     enter_test_mode();
     test_mode_bist(0, fail_level);
     if (!fail_level) fail("BIST in test mode passed although the SRAM wrappers are in bypass");
-    reg_read(A_STATUS, status);
+    wait_bist_status(status);
     reg_read(A_BIST_RESULT, result);
     if (!status[ST_BIST_DONE] || status[ST_BIST_FAIL] != fail_level || status[ST_BIST_BUSY])
       fail($sformatf("STATUS 0x%08h after BIST in test mode, core.test_bist_fail %0d", status, fail_level));
@@ -2609,6 +2646,238 @@ package wf_bench_pkg;
   endtask
 
   // ------------------------------------------------------------------
+  // Reserved readback codes
+  // ------------------------------------------------------------------
+  localparam int RB_CODE_LAST = 7;
+  // one prefilter update every eight frames, so about 37 in all
+  localparam int PREFILTER_WARM_FRAMES = 300;
+
+  task test_rbreserved();
+    int fields[$] = '{0, 1, 2, 3, 4, 7, 15, 16, 17, 31, 100, 200, 255};
+    int zero_taps;
+    int mismatches;
+    start_up();
+    configure(CTRL_ALL, MU_C_WORK, MU_S_WORK, MU_B_WORK, MU_P_WORK, 4'd0);
+    stimulus = STIM_BROADBAND;
+    frame_spacing = 365;
+    next_start = cycle + 80;
+    run_frames(PREFILTER_WARM_FRAMES);
+    wait_outputs();
+
+    // a zero tap would read like an unmapped word
+    zero_taps = 0;
+    for (int i = 1; i <= PREFILTER_TAPS; i++) if (cand[primary()].a[i] == 0) zero_taps++;
+    if (zero_taps > 0) fail($sformatf("bench: %0d prefilter taps still zero after %0d frames", zero_taps, PREFILTER_WARM_FRAMES));
+
+    // no frames from here, so every code reads one fixed word
+    mismatches = 0;
+    foreach (fields[n]) begin
+      bit [31:0] prefilter_word;
+      prefilter_word = 0;
+      for (int code = RB_A; code <= RB_CODE_LAST; code++) begin
+        bit [31:0] word;
+        bit [31:0] selection;
+        bit ok;
+        watch_start(code, fields[n]);
+        readback(code, fields[n], word, ok);
+        if (!ok) begin
+          rb_watch = 0;
+        end else begin
+          watch_judge($sformatf("rbreserved: readback code %0d tap field %0d", code, fields[n]), word);
+          if (code == RB_A) begin
+            prefilter_word = word;
+          end else if (word != prefilter_word) begin
+            mismatches++;
+            fail($sformatf("rbreserved: code %0d tap field %0d reads 0x%08h, code 4 reads 0x%08h", code, fields[n], word, prefilter_word));
+          end
+        end
+        reg_read(A_RB_SEL, selection);
+        if (selection != {16'd0, 8'(fields[n]), 5'd0, 3'(code)})
+          fail($sformatf("rbreserved: RB_SEL reads 0x%08h after writing code %0d tap field %0d", selection, code, fields[n]));
+      end
+    end
+    $display("rbreserved: codes 4 to 7 at %0d tap fields, %0d words of codes 5 to 7 unlike code 4", fields.size(), mismatches);
+  endtask
+
+  // ------------------------------------------------------------------
+  // BIST pin edge against a frame start
+  // ------------------------------------------------------------------
+  // frames after a clear until the anti-noise moves the speaker sample
+  localparam int GRANT_WARM_FRAMES = 48;
+  // bound from the request to the grant
+  localparam int FRAME_PERIOD = 365;
+  localparam int GRANT_LEAD_FIRST = -7;
+  localparam int GRANT_LEAD_LAST = -3;
+  localparam int PIN_HIGH_CYCLES = 4;
+
+  // cycle relative to the frame start, as F+n
+  function string from_start(longint at, longint start);
+    return (at >= start) ? $sformatf("F+%0d", at - start) : $sformatf("F-%0d", start - at);
+  endfunction
+
+  // y of the next frame with these reference samples
+  function int next_anti_noise(int sample[4]);
+    longint pair[2];
+    longint sum;
+    wf_model model;
+    wf_config_t cfg;
+    model = cand[primary()];
+    cfg = cand_cfg[primary()];
+    model.control_pair_sums(cfg, pair);
+    sum = pair[0] + pair[1];
+    if (cfg.tapen_c0[0]) sum += longint'(model.w0[0]) * sample[0];
+    if (cfg.tapen_c1[0]) sum += longint'(model.w1[0]) * sample[1];
+    return rnd22(sum);
+  endfunction
+
+  // One pin edge in cycle start+lead of a frame that starts in cycle start,
+  // all four strobes of its set in the cycle before. With the sequencer idle
+  // the grant comes 5 cycles after the edge. A grant before the frame start
+  // makes the frame a bypass frame, and one that would fall in the frame
+  // start or later waits for the end of the frame's busy window.
+  task grant_trial(int lead);
+    int sample[4];
+    int mic_value;
+    bit with_mic;
+    bit early;
+    longint start;
+    longint pin_cycle;
+    longint fall_cycle;
+    longint spk_cycle;
+    longint grant_cycle;
+    int spk_observed;
+    int run_spk;
+    int bypass_spk;
+    int window;
+    int count_before;
+    int tries;
+    string where;
+
+    // a frame whose anti-noise rounds to 0 looks like a bypass frame
+    run_frames(GRANT_WARM_FRAMES);
+    make_samples(sample);
+    tries = 0;
+    while (next_anti_noise(sample) == 0 && tries < GRANT_WARM_FRAMES) begin
+      run_frame();
+      make_samples(sample);
+      tries++;
+    end
+    wait_outputs();
+    if (!core.test_bist_done) fail("bench: core.test_bist_done low before the pin edge");
+    start = pick_start(40);
+    wait_until(start - 30);
+    // no forward path, so neither result saturates
+    sample[3] = 0;
+    with_mic = mic_turn(mic_value);
+    send_set(start, 0, with_mic, sample, mic_value);
+    pin_cycle = start + lead;
+    grant_cycle = pin_cycle + BIST_PIN_TO_GRANT;
+    early = (grant_cycle < start);
+    where = $sformatf("bistgrant: pin edge at %s", from_start(pin_cycle, start));
+
+    // the pin moves in the first half of a cycle, like a strobe
+    while (cycle < pin_cycle) begin
+      @(negedge core.clk_core);
+      #0.25;
+    end
+    core.test_bist_start = 1;
+    count_before = bist_done_count;
+    if (early) begin
+      bist_requested = 1;
+      bist_request_cycle = pin_cycle + BIST_PIN_TO_REQUEST;
+    end
+
+    fall_cycle = -1;
+    spk_cycle = -1;
+    run_spk = 0;
+    bypass_spk = 0;
+    window = 0;
+    while (cycle < start + FRAME_PERIOD + 20) begin
+      @(negedge core.clk_core);
+      #0.25;
+      if (cycle == pin_cycle + PIN_HIGH_CYCLES) core.test_bist_start = 0;
+      // the frame has started, so the request counts from here for the next
+      if (cycle == start) begin
+        if (last_start != start) fail($sformatf("%s: no frame start in cycle %0d", where, start));
+        run_spk = last_run_spk;
+        bypass_spk = last_bypass_spk;
+        window = last_window;
+        if (!early) begin
+          bist_requested = 1;
+          bist_request_cycle = start;
+        end
+      end
+      if (fall_cycle < 0 && !core.test_bist_done) fall_cycle = cycle;
+      if (spk_cycle < 0 && cycle > start && core.smp_spk_valid) begin
+        spk_cycle = cycle;
+        spk_observed = to_signed16(core.smp_spk_data);
+      end
+    end
+    next_start = start + frame_spacing;
+
+    // (a) the frame runs unless the grant came before its start
+    if (run_spk == bypass_spk)
+      fail($sformatf("bench: %s: the frame's result %0d equals its bypass value", where, run_spk));
+    if (spk_cycle < 0) begin
+      fail($sformatf("%s: no speaker sample for the frame at F (cycle %0d)", where, start));
+    end else if (!early && spk_observed != run_spk) begin
+      fail($sformatf("%s: speaker sample of the frame at F (cycle %0d) is %0d%s, expected %0d from the frame, which starts before the grant",
+                     where, start, spk_observed, (spk_observed == bypass_spk) ? ", the bypass value sat16(fwd + v)" : "", run_spk));
+    end else if (early && spk_observed != bypass_spk) begin
+      fail($sformatf("%s: speaker sample of the frame at F (cycle %0d) is %0d, expected the bypass value %0d after a grant at %s",
+                     where, start, spk_observed, bypass_spk, from_start(grant_cycle, start)));
+    end
+
+    // (b) core.test_bist_done falls in the cycle after the grant, which
+    // comes in an idle cycle after the frame's busy window F to F+window-1
+    if (fall_cycle < 0) begin
+      fail($sformatf("%s: core.test_bist_done did not fall by %s", where, from_start(cycle, start)));
+    end else if (early && fall_cycle != grant_cycle + 1) begin
+      fail($sformatf("%s: core.test_bist_done fell at %s, expected %s with the grant 5 cycles after the edge", where,
+                     from_start(fall_cycle, start), from_start(grant_cycle + 1, start)));
+    end else if (!early && fall_cycle <= start + window) begin
+      fail($sformatf("%s: core.test_bist_done fell at %s, inside the busy window of the frame at F (%0d cycles), expected from %s on",
+                     where, from_start(fall_cycle, start), window, from_start(start + window + 1, start)));
+    end else if (!early && fall_cycle > pin_cycle + BIST_PIN_TO_REQUEST + FRAME_PERIOD + 1) begin
+      fail($sformatf("%s: core.test_bist_done fell at %s, more than a frame period after the request", where, from_start(fall_cycle, start)));
+    end
+    $display("%s: frame at F with a %0d-cycle busy window, speaker sample %0d (frame %0d, bypass %0d), core.test_bist_done fell at %s",
+             where, window, spk_observed, run_spk, bypass_spk, (fall_cycle < 0) ? "none" : from_start(fall_cycle, start));
+    if (!early && fall_cycle > start + window + 1)
+      $display("%s: grant at %s, later than the first idle cycle %s", where, from_start(fall_cycle - 1, start), from_start(start + window, start));
+
+    // (c) the run passes and the filters start again from the cleared state
+    wait_bist_done(BIST_CYCLES_MAX / frame_spacing + 4);
+    if (bist_done_count > count_before && fall_cycle >= 0 && bist_done_cycle - (fall_cycle - 1) != BIST_GRANT_TO_DONE)
+      fail($sformatf("%s: core.test_bist_done rose %0d cycles after the grant, expected %0d", where, bist_done_cycle - (fall_cycle - 1), BIST_GRANT_TO_DONE));
+    check_bist_result(where);
+    wait_until(bist_done_cycle + CLEAR_SURE_DONE);
+    run_frames(3);
+    check_readback(RB_W0, 31, $sformatf("%s, after BIST", where));
+    check_readback(RB_S, 64, $sformatf("%s, after BIST", where));
+  endtask
+
+  task test_bistgrant();
+    start_up();
+    configure(CTRL_ALL, {4'd0, 16'hFFFF}, MU_S_WORK, MU_B_WORK, MU_P_WORK, 4'd0);
+    stimulus = STIM_BROADBAND;
+    frame_spacing = 365;
+    max_spread = 0;
+    next_start = cycle + 80;
+    run_frames(4);
+
+    // a first run leaves core.test_bist_done high
+    bist_from_register();
+    wait_bist_done(BIST_CYCLES_MAX / frame_spacing + 4);
+    check_bist_result("bistgrant: first run");
+
+    for (int lead = GRANT_LEAD_FIRST; lead <= GRANT_LEAD_LAST; lead++) grant_trial(lead);
+    run_frames(GRANT_WARM_FRAMES);
+    wait_outputs();
+    check_coefficients("bistgrant", 0);
+  endtask
+
+  // ------------------------------------------------------------------
   // Run
   // ------------------------------------------------------------------
   task run();
@@ -2651,6 +2920,8 @@ package wf_bench_pkg;
       "testmode": test_testmode();
       "readback": test_readback();
       "errhold": test_errhold();
+      "rbreserved": test_rbreserved();
+      "bistgrant": test_bistgrant();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_outputs();
