@@ -114,35 +114,51 @@ if {$functional} {
     set_false_path -hold -to $async_out
 
     # Crossings between hclk and clk_core
+    # A path between the two clocks may end only at a synchroniser's first stage, at a word that a
+    # synchronised request or the synchronised BIST done level loads, or at a scan data pin, which
+    # test_se deselects here. hresetn's own synchroniser is bounded below.
     proc crossing_ends {clock} {
         set ends {}
         foreach pin [all_registers -clock $clock -data_pins] {
             set name [get_full_name $pin]
-            if {[string match u_cdc_* $name] || [string match *sync_meta_q*/D $name] || [string match */SCD $name]} {
-                lappend ends $pin
+            if {[string match u_hreset_core_sync* $name]} {
+                continue
+            }
+            foreach pattern {
+                *sync_meta_q*/D
+                */SCD
+                u_cdc_bus.u_settings.data_q*
+                u_cdc_bus.u_rb_request.data_q*
+                u_cdc_bus.u_rb_answer.data_q*
+                u_cdc_bus.result_fail_q*
+                u_cdc_bus.result_flags_q*
+            } {
+                if {[string match $pattern $name]} {
+                    lappend ends $pin
+                    break
+                }
             }
         }
         return $ends
     }
     set core_ends [crossing_ends clk_core]
     set bus_ends [crossing_ends hclk]
-    # hclk and clk_core are asynchronous. A path between them may end only at a synchroniser's first
-    # stage, at a wf_cdc register that a synchronised request loads, or at a scan data pin, which
-    # test_se deselects here. It is bounded to one core period, so a held word settles before its
-    # request is through the synchroniser, and its hold check is dropped. Any other path between the
-    # clocks keeps a synchronous check and fails, which points at a missing synchroniser.
+    # hclk and clk_core are asynchronous. Each path to a listed end is bounded to one core period, so a
+    # held word settles before its request or done level is through the synchroniser, and its hold check
+    # is dropped. Any other path between the clocks keeps a synchronous check and fails, which points at
+    # a missing synchroniser.
     set_max_delay -ignore_clock_latency -from [get_clocks hclk] -to $core_ends $core_period
     set_false_path -hold -from [get_clocks hclk] -to $core_ends
     set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to $bus_ends $core_period
     set_false_path -hold -from [get_clocks clk_core] -to $bus_ends
 
     set reset_ends {}
-    foreach pin [all_registers -clock clk_core -async_pins] {
-        if {[string match u_hreset_core_sync* [get_full_name $pin]]} {
+    foreach pin [all_registers -clock clk_core -data_pins] {
+        if {[string match u_hreset_core_sync*sync_meta_q*/D [get_full_name $pin]]} {
             lappend reset_ends $pin
         }
     }
-    # hresetn reaches the core domain only at the reset pins of u_hreset_core_sync. The bound counts
+    # hresetn reaches the core domain only at the first stage of u_hreset_core_sync. The bound counts
     # from the hclk edge, so it holds the fabric's 9 ns and one core period.
     set_max_delay -ignore_clock_latency -from [get_clocks hclk] -to $reset_ends [expr {9.0 + $core_period}]
     set_false_path -hold -from [get_clocks hclk] -to $reset_ends

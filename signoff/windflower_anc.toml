@@ -74,6 +74,16 @@ reason = "bit 39 of the carry-save sum has the same value in every state, so syn
 patch = "tests/faults/bist_bridge.patch"
 fails = "bench:run/test=bist"
 
+# The error strobe in the last cycle of a set that closes on the time-out, taken as missing
+[[fault]]
+patch = "tests/faults/errhold_closing_error.patch"
+fails = "bench:run/test=errhold"
+
+# The hold on ADAPT_C only, so that s adapts on the reused sample
+[[fault]]
+patch = "tests/faults/errhold_hold_s.patch"
+fails = "bench:run/test=errhold"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["test_bist_start"]
@@ -84,28 +94,49 @@ reason = "a level from the tester, taken through a wf_sync on clk_core"
 scheme = "reset"
 from = ["rst_core_n"]
 modes = ["func", "bist"]
-reason = "asserted asynchronously and released through u_core_reset_sync on clk_core and u_cdc_bus.u_core_reset_bus_sync on hclk"
-
-[[crossing]]
-scheme = "reset"
-from = ["hresetn"]
-to = ["u_hreset_core_sync.*"]
-modes = ["func", "bist"]
-reason = "in step with hclk, and released into clk_core only through u_hreset_core_sync"
+reason = "asserted asynchronously and released through u_core_reset_sync on clk_core; it reaches hclk only after the core's reset pipe, through u_cdc_bus.u_core_reset_bus_sync"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_*"]
-to = ["*sync_meta_q*"]
+from = ["hresetn"]
+to = ["u_hreset_core_sync.u_sync.sync_meta_q"]
 modes = ["func", "bist"]
-reason = "request, acknowledge and status bits between hclk and clk_core, each through a wf_sync"
+reason = "the bus reset enters clk_core as a level, asserted and released on clk_core edges, so the core side of every handshake is cleared synchronously"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_pipe_bist.sync_q"]
+to = ["u_cdc_bus.u_core_reset_bus_sync.u_sync.sync_meta_q"]
+modes = ["func", "bist"]
+reason = "the core reset after its pipe enters hclk as a level, asserted and released on hclk edges, so the bus side of every handshake is cleared synchronously"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc_bus.u_*.req_q", "u_cdc_bus.u_*.ack_q"]
+to = ["u_cdc_bus.u_*.u_req_sync.sync_meta_q", "u_cdc_bus.u_*.u_ack_sync.sync_meta_q"]
+modes = ["func", "bist"]
+reason = "toggle request and acknowledge of each handshake and event crossing, one bit each"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sequencer.clear_done_q", "u_mbist.busy_q", "u_mbist.done_level_q"]
+to = ["u_cdc_bus.u_status_sync.sync_meta_q"]
+modes = ["func", "bist"]
+reason = "CLEAR_DONE and the BIST busy and done levels; the BIST result is taken only as done rises, and done is masked while busy is seen, so no read pairs values from different runs"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_*"]
-to = ["u_cdc_*"]
+from = ["u_cdc_bus.u_settings.hold_q", "u_cdc_bus.u_rb_request.hold_q", "u_cdc_bus.u_rb_answer.hold_q"]
+to = ["u_cdc_bus.u_settings.data_q", "u_cdc_bus.u_rb_request.data_q", "u_cdc_bus.u_rb_answer.data_q"]
 modes = ["func", "bist"]
-reason = "configuration and readback words, held while a synchronised request loads them"
+reason = "settings, readback request and readback words, held in the source's hold register while the synchronised request loads them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.fail_level_q", "u_mbist.fail_q"]
+to = ["u_cdc_bus.result_fail_q", "u_cdc_bus.result_flags_q"]
+modes = ["func", "bist"]
+reason = "BIST fail level and flags, set on the core edge that raises the done level and taken once as the synchronised done level rises"
 
 # The chip grid's five taps of each rail on TopMetal2, three on the north edge at 1/6, 1/2 and 5/6 of the
 # width and two on the east edge at 1/3 and 2/3 of the height, each on the nearest strap of its rail
