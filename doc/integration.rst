@@ -242,10 +242,12 @@ Resets
 ------
 
 ``rst_core_n`` resets the ``clk_core`` side and ``hresetn`` the ``hclk``
-side. Both can be asserted at any time, alone or together, and need no
-running clock while they are low. The minimum low time is one period of the
-reset's own clock (7.142 ns for ``rst_core_n`` and 20 ns for ``hresetn``), so
-one chip-level reset pulse of 1 us serves both. ``rst_core_n`` can be
+side. Both can be asserted at any time, alone or together, and both clocks
+must run while either is low, because each reset reaches the other side of
+the crossings on that side's clock edges. The minimum low time is 60 ns for
+``rst_core_n`` (three ``hclk`` periods, so that the bus side has entered its
+reset before the core side leaves it) and 20 ns for ``hresetn``, so one
+chip-level reset pulse of 1 us serves both. ``rst_core_n`` can be
 released at any time, because it is synchronized inside. ``hresetn`` must be
 released in step with ``hclk`` by a fabric register, because the bus side
 uses it directly, and it is timed like the other AHB-Lite inputs.

@@ -385,7 +385,11 @@ their values through a core reset.
    * - 2
      - ``BIST_DONE``
      - RO
-     - The last BIST run has ended. Cleared by the next ``START`` write or
+     - The last BIST run has ended, and ``BIST_FAIL`` and the flags of
+       ``BIST_RESULT`` hold its result. The bus side takes the result once,
+       as the done level arrives, so this bit reads 1 a few ``hclk`` cycles
+       after ``test_bist_done`` rises, never before the result, and never
+       together with ``BIST_BUSY``. Cleared by the next ``START`` write or
        pin start and by the core reset. Same as ``BIST_RESULT.DONE``.
    * - 3
      - ``BIST_FAIL``
@@ -485,12 +489,14 @@ Resets at the ports
 -------------------
 
 ``rst_core_n`` and ``hresetn`` can be asserted alone or together, in any
-order. What each one resets, and its minimum length, is given in the
-specification (section Resets). At the ports this means:
+order, and both clocks must run while either is low. What each one resets,
+and its minimum length, is given in the specification (section Resets). At
+the ports this means:
 
 * While the core is in reset, strobes are ignored, ``smp_spk_valid``,
   ``smp_fbc_valid``, ``test_bist_done`` and ``test_bist_fail`` are 0, and
-  writes to ``RB_SEL`` and ``BIST_CTRL`` get ERROR. Every other register
+  writes to ``RB_SEL`` and ``BIST_CTRL`` get ERROR once the ``hclk`` side
+  sees the reset (specification, section Resets). Every other register
   access behaves as usual. The core state bits of ``STATUS`` and
   ``BIST_RESULT`` read 0.
 * After the core reset, the current settings are sent to the core again, so
@@ -499,8 +505,9 @@ specification (section Resets). At the ports this means:
   register holds its reset value, and the core takes these values at a frame
   start in the same way as a written setting. The exceptions are bits 0 to 3
   of ``STATUS`` and ``BIST_RESULT``, which follow the core again from the
-  second ``hclk`` edge after ``hresetn`` rises, so a BIST run that continues
-  or has ended across the bus reset reports its result.
+  second ``hclk`` edge after ``hresetn`` rises (``BIST_DONE`` and the result
+  from the third), so a BIST run that continues or has ended across the bus
+  reset reports its result.
 
 Requests that meet
 ------------------
@@ -570,13 +577,13 @@ accept both.
        is sent again after the reset.
    * - ``RB_SEL`` or ``BIST_CTRL`` write close to an edge of ``rst_core_n``
      - A write whose address phase comes while the ``hclk`` side sees the
-       core in reset gets ERROR. Near each edge there is one ``hclk`` edge,
-       given in the specification (section Resets), at which the outcome is
-       free. After the falling edge it is ERROR or OKAY with the request
-       dropped, and after the rising edge ERROR or OKAY with the request
-       carried out. A write whose address phase comes before ``rst_core_n``
-       falls and whose data phase ends after it rises gets OKAY, and its
-       request is dropped.
+       core in reset gets ERROR. The ``hclk`` side sees the core reset from
+       the second or third ``hclk`` edge after ``rst_core_n`` falls, and a
+       write before that gets OKAY with the request dropped. Near each edge
+       there is one ``hclk`` edge, given in the specification (section
+       Resets), at which the outcome is free. After the falling edge it is
+       ERROR or OKAY with the request dropped, and after the release ERROR
+       or OKAY with the request carried out.
    * - W1C write against a new event in the same cycle
      - The event wins and the bit stays 1. Events of different kinds in one
        cycle set all their bits.

@@ -739,8 +739,9 @@ The sample path keeps one more register, set in the cycle in which a set
 closes on the time-out without an error strobe, and the sequencer takes it
 into the hold register at each frame start. The hold gates ``ADAPT_C`` and
 ``ADAPT_S`` as the sequencer copies them into the frame's settings, so it
-costs two flops and a few gates, which release 1.3 builds from spare cells
-(section Metal-only change).
+costs two flops and a few gates. Release 1.3 builds them from spare cells on
+release 1.2's layout (section Metal-only change), and later releases have them
+in the RTL.
 
 Settings
 --------
@@ -965,9 +966,11 @@ Memory BIST
 ``clk_core``, all twelve in parallel, with the compare logic in each SRAM
 wrapper. It is started by a rising edge of ``test_bist_start`` or by a write
 to ``BIST_CTRL.START``. A start is taken only between frames. The
-sequencer answers a request with ``bist_go`` in its first idle cycle, with no
-frame, clear or frame start in it, and a readback that is waiting is served
-first. From ``bist_go`` until the first write of the following clear every
+sequencer decides the grant in its first idle cycle, with no frame, clear or
+frame start in it, and raises ``bist_go`` in the next cycle. A readback that is
+waiting is served first. When a frame starts in the cycle of ``bist_go``, the
+grant is withdrawn, that frame runs as a normal frame and the request waits for
+the first idle cycle after its busy window. From ``bist_go`` until the first write of the following clear every
 bank enable stays low, and each frame in that time is a bypass frame. A
 request while BIST is running is ignored.
 
@@ -1035,8 +1038,13 @@ synchronous, so every ``clk_core`` register leaves reset on the same edge,
 the fourth after ``rst_core_n`` rises. ``hresetn`` is released in step with
 ``hclk`` by the fabric, as AHB requires, so the ``hclk`` side uses it
 directly and a master may start a transfer on the first edge after it rises.
-It is synchronized only where it enters ``clk_core`` (``u_hreset_core_sync``).
-In test mode every synchronizer passes the raw reset, so scan controls it.
+Each reset reaches the other domain's side of the crossings through a
+two-flop synchronizer on that side's clock (``wf_reset_bridge``), so it is
+asserted and released there on a clock edge. ``u_hreset_core_sync`` takes
+``hresetn`` into ``clk_core``, and ``u_cdc_bus.u_core_reset_bus_sync`` takes the
+core reset, after its pipe, into ``hclk``. No register can then sample a
+handshake register that the other domain's reset clears in mid-cycle. In test
+mode every synchronizer passes the raw reset, so scan controls it.
 
 .. list-table::
    :header-rows: 1
@@ -1069,20 +1077,31 @@ are ignored until the sample path leaves reset, and a strobe in the cycle
 after that edge is taken.
 
 Every handshake between the clocks is reset on both sides when either domain
-is reset. Its ``hclk`` side is held while ``hresetn`` is low or the core is
-not ready, and its ``clk_core`` side while the core or the synchronized
-``hresetn`` is in reset. So no handshake can be left half done. The settings
+is reset. Its ``hclk`` side is held while ``hresetn`` is low or the bridged core
+reset is low, and its ``clk_core`` side while the core or the bridged
+``hresetn`` is in reset. Both sides are in reset together before either leaves
+it, so no handshake can be left half done. The settings
 crossing starts with a set pending, and after either reset the whole set is
 sent again without a write. Until it arrives after a core reset, the core
 holds the reset values of the settings, so a bypass frame that starts in
 those few cycles runs with ``NOISE_EN`` at 0.
 
 A reset must be held long enough for every clock, pipeline and handshake that
-it clears. Both resets are asserted asynchronously on both sides of every
-crossing, so none of them needs a clock edge while the reset is low, and one
-period of the reset's own clock is enough. Both minimum lengths are far below
-1 us, so one chip-level reset pulse of 1 us meets both. The testbench applies
-each reset at 1 us and at its minimum length.
+it clears. Each reset is asserted asynchronously in its own domain, but it
+reaches the other side of the crossings only on that side's clock edges, so
+both clocks must run while either reset is low. The other side enters its
+reset on the second edge of its clock after the reset falls, or on the third
+when the fall meets the first edge. The core side therefore enters it within
+21.4 ns of ``hresetn`` falling, before the bus side can start a transfer, which
+is one ``hclk`` period after ``hresetn`` rises. The bus side enters it within
+60 ns of ``rst_core_n`` falling, and the core side of the crossings must not
+leave its reset before that. It leaves on the fourth ``clk_core`` edge after
+``rst_core_n`` rises (21.4 ns), so ``rst_core_n`` must be low for 60 ns, three
+``hclk`` periods. A shorter core reset can let the core side take a request
+again that the bus side is about to reset, for example a ``BIST_CTRL`` start
+that has already run. Both minimum lengths are far below 1 us, so one
+chip-level reset pulse of 1 us meets both. The testbench applies each reset at
+1 us and at its minimum length (nine ``clk_core`` cycles for ``rst_core_n``).
 
 .. list-table::
    :header-rows: 1
@@ -1091,7 +1110,7 @@ each reset at 1 us and at its minimum length.
    * - Figure
      - Value
    * - Minimum low time of ``rst_core_n``
-     - 7.142 ns (one ``clk_core`` period)
+     - 60 ns (three ``hclk`` periods)
    * - Minimum low time of ``hresetn``
      - 20 ns (one ``hclk`` period)
    * - ``clk_core`` edge after ``rst_core_n`` rises at which
@@ -1102,23 +1121,30 @@ each reset at 1 us and at its minimum length.
      - 4th
    * - First write of the memory clear
      - the cycle after the 5th edge (section Memory clear)
-   * - ``hclk`` edge after ``rst_core_n`` rises at which the bus side sees
-       the core ready
-     - 2nd, or 3rd when the rise falls too close to the first edge
+   * - ``hclk`` edge after ``rst_core_n`` falls at which the bus side of
+       the crossings enters reset
+     - 2nd, or 3rd when the fall meets the first edge
+   * - ``hclk`` edge after the core registers leave reset at which the bus
+       side sees the core ready
+     - 2nd, or 3rd when the release meets the first edge
+   * - ``clk_core`` edge after ``hresetn`` falls at which the core side of
+       the crossings enters reset
+     - 2nd, or 3rd when the fall meets the first edge
    * - ``clk_core`` edge after ``hresetn`` rises at which the core side of
        the crossings leaves reset
-     - 2nd
+     - 2nd, or 3rd when the rise meets the first edge
    * - Time after either reset until the settings set has arrived
      - within about 5 ``hclk`` and 7 ``clk_core`` cycles (150 ns) of the
        release, well inside the clear
 
 A write to ``RB_SEL`` or ``BIST_CTRL`` is checked against the core's state in
 its address phase. Its outcome is free in two ``hclk`` cycles. A write whose
-address phase is sampled on the first ``hclk`` edge after ``rst_core_n``
-falls gets ERROR, or OKAY with the request dropped. A write whose address
-phase is sampled on the third edge after ``rst_core_n`` rises gets ERROR, or
-OKAY and is carried out. Before the third edge it gets ERROR, and from the
-fourth edge on OKAY.
+address phase is sampled on the first or second ``hclk`` edge after
+``rst_core_n`` falls gets OKAY with the request dropped, on the third ERROR or
+OKAY with the request dropped, and from the fourth on ERROR. A write whose
+address phase is sampled on the third edge after the core registers leave
+reset gets ERROR, or OKAY and is carried out. Before the third edge it gets
+ERROR, and from the fourth edge on OKAY.
 
 Clocks and modes
 ----------------
@@ -1311,11 +1337,11 @@ With ``test_mode`` held high the sample inputs and their port buffers are not
 observed by scan.
 
 The tester holds both resets at 1 in capture, as in shift. In test mode
-``hresetn`` reaches the bus-side reset pins and ``u_hreset_core_sync``
-directly, and those registers see the scan clock edge about 3 ns after it
+``hresetn`` reaches the bus-side reset pins and, through the bypass of
+``u_hreset_core_sync``, the core side of the crossings directly, and those registers see the scan clock edge about 3 ns after it
 reaches the pins, so a reset that the tester may move at 0 ns asks for 3 ns or
 more of delay cells on the port for removal. In the functional mode
-``hresetn`` has 9 ns of the fabric and one core period to the reset pins of
+``hresetn`` has 9 ns of the fabric and one core period to the first stage of
 ``u_hreset_core_sync``, which after the bus clock's mean arrival leaves about
 3.4 ns from the pin at the slow corner. In run clean-2 the capture-mode hold
 repair put six delay cells (3.5 ns) on the port, next to six fixed ones on the
