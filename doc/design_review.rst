@@ -728,6 +728,61 @@ architecture is reviewed the same way and added here.
      - None needed. The released bench keeps the released model, and the
        patched copy runs both with the new model.
      - ``test=strobes`` in both CI runs.
+   * - 60
+     - moderate
+     - Reserved readback codes 5 to 7 took the prefilter's address in the
+       case but the 128-tap index and lane in the index logic, so tap field
+       4 and above read the unused word 0xC4 (0x8000_0000).
+     - Both places test ``rb_filter[2]``.
+     - ``test=rbreserved`` (54 errors before the mend, run record mends-1).
+   * - 61
+     - serious
+     - A BIST grant decided in the idle cycle before a frame start took
+       effect in the frame start cycle, so that frame ran as a bypass frame
+       and its filter updates were lost.
+     - A frame start in the cycle of ``bist_go`` withdraws the grant, the
+       frame runs and the request waits for the next idle cycle.
+     - ``test=bistgrant`` (3 errors before the mend).
+   * - 62
+     - serious
+     - The BIST busy, done and fail levels crossed to ``hclk`` through one
+       synchronizer chain each, so a read could show ``BIST_DONE`` 1 with
+       ``BIST_FAIL`` 0 after a failing run.
+     - The bus side takes the fail level and flags once, as the
+       synchronized done level rises, and masks done while busy is seen.
+     - ``make check-status-crossing``; sign-off's crossings with the
+       narrowed entries.
+   * - 63
+     - serious
+     - The synchronized bus reset cleared ``rb_queued_q`` at once while
+       ``rb_busy_q`` and ``rb_req_q``, on the core reset alone, sampled
+       logic from it. A bus reset at a readback's issue edge could stop all
+       later readbacks. The settings word could load half of a write the
+       same way.
+     - Each reset enters the other domain through ``wf_reset_bridge`` and
+       asserts on that domain's clock edges. Both clocks must run during a
+       reset, and ``rst_core_n`` is held 60 ns so that the bus side has
+       entered its reset before the core side leaves it.
+     - ``make check-reset-domains`` (15 pairs before the mend, none after).
+   * - 64
+     - moderate
+     - The ``qualified`` crossing entry from ``u_*`` to ``u_cdc_*``, the
+       ``synchroniser`` entry to ``*sync_meta_q*`` and the constraints'
+       crossing ends took every ``u_cdc_*`` register, control and reset
+       flops among them, so rows 62 and 63 passed the crossing check.
+     - Each entry names the registers of its reason.
+     - Sign-off's crossings (fails on release 1.2's netlist with the
+       narrowed entries, run record mends-1).
+   * - 65
+     - minor
+     - A core reset in the 40 ns between the BIST done level rising and
+       the bus side taking the result makes the bus side take the cleared
+       fail level, so up to two reads can show ``BIST_DONE`` 1 and
+       ``BIST_FAIL`` 0 before the bus side sees the reset, and the capture
+       flop can go metastable there.
+     - None. The reset ends the run and clears the result, and the window
+       is one of the free outcomes at a reset edge.
+     - Argued, not simulated.
 
 The review also worked through these items and found them sound. The frame
 budget was 252 of 260 cycles and the latency about 144 of 160 cycles, and the
