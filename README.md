@@ -21,26 +21,23 @@ their Metal5 traffic, and the west column with the sequencer, sample path, bus s
 
 ## Status
 
-The design is **signed off** by the installed `signoff` command on the clean build clean-8 (run
-record clean-7): one `make signoff` on commit 9d3ab0d, from a clean checkout into an empty build
-folder, at the Makefile's default of eight threads, from 16:31 to 19:41. Its sign-off run
-(`--record`) ends **SIGNOFF PASS** (30 checks pass; frozen, rebuilt, levels and record do not
-apply), and `make checks`, `check-spares` among them, passes. `signoff run ... --release` on the
-same build (19:23 to 19:35, into its own folder) ends **SIGNOFF PASS** (31 checks pass, record
-among them). The pending list is empty. This is release 1.2: the block now carries 74 groups of
-spare cells for metal-only changes (specification, section Spare cells), and the hand-off
-carries parasitics and timing models true to each corner, the worst paths under both
-standard-cell Liberty revisions, the abstract LEF checked against the GDS and the spare table.
+The RTL of this commit is release 1.2's with release 1.3's rule in it (specification, section
+Reused error sample) and four faults mended (run record mends-1): reserved readback codes 5 to 7,
+a BIST grant in a frame start cycle, the BIST result crossing against `BIST_DONE`, and the resets
+that crossed between the clocks without a clock edge. Its layout, the clean build clean-9 of
+commit 69cbcef, is running and is **not signed off** yet, so the figures below are still release
+1.2's from clean-8 (commit 9d3ab0d) unless another run is named. The bench, mutants, coverage,
+planted faults, both crossing checks of the RTL and the flow through global placement pass on
+this RTL (CI trial on 73307fc).
 
-Release 1.3, a metal-only change on release 1.2's layout, is built but not released: on this
-machine's rebuild of release 1.2 (run rebuild-12, equal to clean-8 in all 16 recorded figures)
-the change's own sign-off configuration passes 31 checks and fails only `record`, because the
-release build that records it has not run (see Release 1.3). The figures below come from
-clean-8 (commit 9d3ab0d) unless another run is named. Commits after
-9d3ab0d change the documents only. Release 1.2 needed two fixes to the ECO stages, both found
-on the way to it: the first round's merged nets kept stale guides (83b6293; clean-5 had stopped
-there on 28 shorts), and a net that the router had run along a macro halo on Metal1 kept its
-antenna violation through three rounds of diodes (9d3ab0d; run record clean-7).
+Release 1.2 (clean-8, commit 9d3ab0d) is **signed off** by the installed `signoff` command (see
+Release 1.2). Release 1.3, a metal-only change on release 1.2's layout built by the scripts in
+`eco/` at commit 84c49a0, is built but not released: its release build (one `make signoff` on
+84c49a0 from a clean checkout) is running, and until it records, its `record` check fails
+(signoff/pending). Release 1.2 needed two fixes to the ECO stages, both found on the way to it:
+the first round's merged nets kept stale guides (83b6293; clean-5 had stopped there on 28
+shorts), and a net that the router had run along a macro halo on Metal1 kept its antenna
+violation through three rounds of diodes (9d3ab0d; run record clean-7).
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -76,14 +73,25 @@ The test command, run by CI, is
 
     make ci
 
-It runs `signoff run signoff/windflower_anc.toml --only lock,design,bench,mutants,coverage,faults`
-and, beside it, the same checks on release 1.3's patched copy of the RTL, model and bench
-(`make release13-ci`: `signoff run signoff/windflower_anc_release13.toml` with the same groups),
-then the flow through global placement with its checks (`make ci-place`: constraints that match
+It runs `signoff run signoff/windflower_anc.toml --only lock,design,bench,mutants,coverage,faults`,
+then the project's two crossing checks of the RTL (`make check-reset-domains check-status-crossing`),
+the flow through global placement with its checks (`make ci-place`: constraints that match
 nothing, unconstrained endpoints, illegal macros, unconnected supplies), the early
 constraint check `signoff run ... --early` on the placed database, and
 `scripts/check_floorplan.py`, which holds the placed design to the floorplan and scan
-targets, the 3:2 ratio of die and core among them. It took 15 minutes on 60b650b (a trial of `.ci/run` from a clean clone with an empty HOME).
+targets, the 3:2 ratio of die and core among them. It took 12 minutes on 73307fc (a trial of
+`.ci/run` from a clean clone with an empty HOME).
+
+The two crossing checks cover what sign-off's crossing check leaves to the project:
+
+| Check | Target | What it does |
+|---|---|---|
+| reset domains | `check-reset-domains` | elaborates the RTL with Yosys (`test_mode` at 0) and fails where a register samples, on its own clock, a register that a reset outside its own set can clear without a clock edge |
+| BIST status crossing | `check-status-crossing` | timed Icarus simulation of `wf_cdc_bus` and `wf_regs` that sweeps the phase of the core edge and the delays of the BIST done, fail and busy wires over one core period, and fails on any `STATUS` or `BIST_RESULT` read that shows `BIST_DONE` without its run's result or together with `BIST_BUSY` |
+
+Both failed on the RTL before the mends of run record mends-1 (15 register pairs, and 12,180 of
+48,778 timed runs) and pass on the present RTL. `CROSSING_DESIGN=<design.json>` points them at
+another tree.
 
 `make signoff` runs outside CI. It rebuilds every result from a clean checkout to the GDS
 and the hand-off views, runs the whole sign-off with `--record` (into `runs/signoff.csv`)
@@ -100,17 +108,22 @@ and then the project's own checks (`make checks`):
 | shift IR drop | `check-ir` | static drop of the shift workload at the chip's taps, at 1.25 times its power |
 | spare cells | `check-spares` | every planned spare present, of its cell, at its place and fixed, inputs on its group's tie nets, outputs open, spare flops on their recorded group's tree; count, share and largest distance to a group, and the spare table |
 
-All nine bench runs of the released bench (`test=strobes`, `ahb`, `resets`, `testmode`,
-`workload`, `impulse`, `bist`, `canceller`, `readback`) pass against the reference model bit for
-bit, also on the synthesised and final netlists; release 1.3's patched bench adds `errhold`. `test=readback` puts a frame start in every
-cycle of a coefficient readback and checks the word against the model (review row 50). The
-first eight took 78 s in clean-8's sign-off run (65 s in clean-4's, 111 s in clean-3's), over
-the 40 s that sign-off suggests, because the canceller's convergence run alone takes about 49 s.
-`test=impulse` puts the control-filter sum just above and then just below a rounding boundary
-for 12 frames each, so that a lane sum off by 8 or more moves the speaker sample. The one
-surviving mutant (lane 2's reset stage released one edge early while the sequencer is still in
-reset) is argued in run record mutants. A planted bridge between two data bits of one macro
-(`tests/faults/bist_bridge.patch`) must make `test=bist` fail, and it does.
+The bench has twelve runs (`test=strobes`, `ahb`, `resets`, `testmode`, `workload`, `impulse`,
+`bist`, `canceller`, `readback`, `errhold`, `rbreserved`, `bistgrant`), each checked against the
+reference model bit for bit, also on the synthesised and final netlists. `test=readback` puts a
+frame start in every cycle of a coefficient readback, `test=errhold` checks the held adaptation
+after a set without its error strobe (specification, section Reused error sample),
+`test=rbreserved` reads the reserved readback codes 5 to 7 against code 4, and `test=bistgrant`
+puts a BIST pin edge five cycles before a frame start and checks that frame and the grant after
+its busy window. The runs take about 100 s in all, over the 40 s that sign-off suggests, because
+the canceller's convergence run alone takes about 49 s. `test=impulse` puts the control-filter
+sum just above and then just below a rounding boundary for 12 frames each, so that a lane sum off
+by 8 or more moves the speaker sample. The one surviving mutant (lane 2's reset stage released
+one edge early while the sequencer is still in reset) is argued in run record mutants. Three
+planted faults must make the bench fail, and they do: a bridge between two data bits of one
+macro (`tests/faults/bist_bridge.patch`, `test=bist`), and an error strobe in the last cycle of a
+timed-out set taken as missing or a hold on `ADAPT_C` only (`tests/faults/errhold_*.patch`,
+`test=errhold`).
 
 ## Tools
 
@@ -132,7 +145,7 @@ installs the Debian packages it uses.
 | `doc/` | specification, interface, integration notes and review table |
 | `runs/` | run table, run records, the sign-off record `signoff.csv` and the layout pictures |
 | `tests/faults/` | faults that sign-off plants in a copy of the project |
-| `eco/` | release 1.3's metal-only change: the patch to the RTL, model and bench, the change's connections, the start's checksum, and its make rules |
+| `eco/` | release 1.3's metal-only change on release 1.2's layout: the patch to the RTL, model and bench, the change's connections, the start's checksum and its make rules, which run at commit 84c49a0 and are outside the build and CI since |
 
 `make place`, `make global_route`, `make route`, `make eco`, `make final`, `make gds` and
 `make views` rebuild the design up to that stage from a clean checkout, and `make signoff`
@@ -165,13 +178,15 @@ describe each item.
 Release 1.3 adds one rule (specification, section Reused error sample): the frame that runs next
 after a frame whose strobe set closed on the time-out without an error strobe holds the
 adaptation of `w0`, `w1` and `s`, so one error sample is never applied twice. It is built as a
-metal-only change on release 1.2's final layout (specification, section Metal-only change). The
-released RTL and flow stay as they are (`rtl/` is locked at 9d3ab0d); the RTL, model and bench
-change is `eco/release13/changes.patch`, which `make` applies to a copy in `build/release13/src`,
-and the stage `flow/windflower_anc/eco_metal.tcl` builds `eco/release13/change.tcl` from the
-spares of the plan. `make signoff` builds and signs off both layouts: the change's flow runs
-beside release 1.2's sign-off run, then `signoff run signoff/windflower_anc_release13.toml
---record` and `make release13-checks` follow.
+metal-only change on release 1.2's final layout (specification, section Metal-only change). At
+commit 84c49a0 the RTL and flow are release 1.2's, the RTL, model and bench change is
+`eco/release13/changes.patch`, which `make` applies to a copy in `build/release13/src`, and the
+stage `flow/windflower_anc/eco_metal.tcl` builds `eco/release13/change.tcl` from the spares of
+the plan. There `make signoff` builds and signs off both layouts: the change's flow runs beside
+release 1.2's sign-off run, then `signoff run signoff/windflower_anc_release13.toml --record` and
+`make release13-checks` follow. Later commits carry the rule in the RTL, so these scripts, the
+change's configuration and its planted faults stay in the tree outside the build and CI, and run
+only at 84c49a0.
 
 The change uses 9 of the 1,480 spares, all in the west column, and adds, removes, moves or
 resizes no cell:
