@@ -75,7 +75,6 @@ module wf_cdc_bus (
 
   wf_reset_bridge u_core_reset_bus_sync (
     .clk       (hclk),
-    .rst_n     (hresetn),
     .rst_n_in  (core_rst_n),
     .test_mode (test_mode),
     .rst_n_out (core_ready_h)
@@ -266,11 +265,13 @@ module wf_cdc_bus (
   logic bist_done_sync;
   logic bist_busy_sync;
 
+  // The levels are the core's state, so the bus reset does not clear their synchronizer: STATUS follows
+  // the core across a bus reset, and the flops are known two hclk edges after power-up.
   wf_sync #(
     .WIDTH (3)
   ) u_status_sync (
     .clk   (hclk),
-    .rst_n (hresetn),
+    .rst_n (1'b1),
     .d     ({bist_done_level, bist_busy, st_clear_done}),
     .q     ({bist_done_sync, bist_busy_sync, reg_clear_done})
   );

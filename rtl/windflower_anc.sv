@@ -122,7 +122,6 @@ module windflower_anc #(
   // sees it as a synchronous clear and none can sample a half-cleared handshake.
   wf_reset_bridge u_hreset_core_sync (
     .clk       (clk_bist),
-    .rst_n     (core_rst_n),
     .rst_n_in  (hresetn),
     .test_mode (test_mode),
     .rst_n_out (hreset_core_n)
