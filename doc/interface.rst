@@ -504,10 +504,11 @@ the ports this means:
 * While ``hresetn`` is low the core keeps running frames. After it, every
   register holds its reset value, and the core takes these values at a frame
   start in the same way as a written setting. The exceptions are bits 0 to 3
-  of ``STATUS`` and ``BIST_RESULT``, which follow the core again from the
-  second ``hclk`` edge after ``hresetn`` rises (``BIST_DONE`` and the result
-  from the third), so a BIST run that continues or has ended across the bus
-  reset reports its result.
+  of ``STATUS`` and ``BIST_RESULT``. ``CLEAR_DONE`` and ``BIST_BUSY`` follow
+  the core across the bus reset. ``BIST_DONE``, ``BIST_FAIL`` and the flags are
+  taken again on the first ``hclk`` edge after ``hresetn`` rises, so a read
+  from that edge on shows the result of a BIST run that continued or ended
+  across the bus reset.
 
 Requests that meet
 ------------------

@@ -1043,8 +1043,13 @@ two-flop synchronizer on that side's clock (``wf_reset_bridge``), so it is
 asserted and released there on a clock edge. ``u_hreset_core_sync`` takes
 ``hresetn`` into ``clk_core``, and ``u_cdc_bus.u_core_reset_bus_sync`` takes the
 core reset, after its pipe, into ``hclk``. No register can then sample a
-handshake register that the other domain's reset clears in mid-cycle. In test
-mode every synchronizer passes the raw reset, so scan controls it.
+handshake register that the other domain's reset clears in mid-cycle. The
+bridge's flops have no reset of their own and follow the other domain's reset
+alone, so a reset of one domain never makes the other look reset. The same
+holds for the synchronizer of the core's status levels on the ``hclk`` side.
+These flops are known two edges after power-up, because both clocks run while
+the resets are low. In test mode every synchronizer passes the raw reset, so
+scan controls it.
 
 .. list-table::
    :header-rows: 1
@@ -1066,7 +1071,10 @@ mode every synchronizer passes the raw reset, so scan controls it.
        ``RB_READY`` and ``RB_DATA`` are cleared and a readback in flight is
        dropped. The reset values are then sent to the core as a settings set.
      - The core. Frames, filter state, memories and a running BIST carry on,
-       on the settings the core holds until the reset values arrive.
+       on the settings the core holds until the reset values arrive. The
+       ``hclk`` side's view of the core reset and of the core's status levels
+       is kept, so writes to ``RB_SEL`` and ``BIST_CTRL`` are carried out from
+       the first edge after the release.
    * - both
      - Everything above. The core starts from the clear with the reset
        values.
@@ -1079,8 +1087,8 @@ after that edge is taken.
 Every handshake between the clocks is reset on both sides when either domain
 is reset. Its ``hclk`` side is held while ``hresetn`` is low or the bridged core
 reset is low, and its ``clk_core`` side while the core or the bridged
-``hresetn`` is in reset. Both sides are in reset together before either leaves
-it, so no handshake can be left half done. The settings
+``hresetn`` is in reset. Each side enters its reset before the other side's
+first clock edge out of its own, so no handshake can be left half done. The settings
 crossing starts with a set pending, and after either reset the whole set is
 sent again without a write. Until it arrives after a core reset, the core
 holds the reset values of the settings, so a bypass frame that starts in
@@ -1092,8 +1100,10 @@ reaches the other side of the crossings only on that side's clock edges, so
 both clocks must run while either reset is low. The other side enters its
 reset on the second edge of its clock after the reset falls, or on the third
 when the fall meets the first edge. The core side therefore enters it within
-21.4 ns of ``hresetn`` falling, before the bus side can start a transfer, which
-is one ``hclk`` period after ``hresetn`` rises. The bus side enters it within
+21.4 ns of ``hresetn`` falling. The bus side takes its first step on the first
+``hclk`` edge after ``hresetn`` rises, at least 40 ns after the fall, because
+``hresetn`` is low for at least one ``hclk`` period and rises just after an
+edge. The bus side enters it within
 60 ns of ``rst_core_n`` falling, and the core side of the crossings must not
 leave its reset before that. It leaves on the fourth ``clk_core`` edge after
 ``rst_core_n`` rises (21.4 ns), so ``rst_core_n`` must be low for 60 ns, three
