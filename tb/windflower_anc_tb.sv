@@ -1838,6 +1838,59 @@ package wf_bench_pkg;
     check_coefficients("ahb", 1);
   endtask
 
+  // RB_READY within one frame period of the RB_SEL data phase (interface, Readback)
+  localparam real RB_READY_NS = 2600.0;
+
+  // A write to RB_SEL or BIST_CTRL whose address phase is sampled at hclk edge `edge_number` after
+  // hresetn rises, with the core running throughout. The core is never in reset here, so the write
+  // must get OKAY and be carried out.
+  task write_after_bus_reset(int length, bit bist, int edge_number, int filter, int tap);
+    string where;
+    bit [31:0] data;
+    bit [31:0] unused;
+    bit error;
+    realtime released;
+
+    // A ternary of two string literals comes out padded to the longer one in Verilator, so this is an if.
+    if (bist) where = "BIST_CTRL";
+    else where = "RB_SEL";
+    where = $sformatf("%s write at hclk edge %0d after a %0d ns ahb.hresetn", where, edge_number, length * 20);
+    bus_reset(length);
+    released = $realtime;
+    strobes.ev_double = 0;
+    strobes.ev_missing = 0;
+    expect_overrun = 0;
+    repeat (edge_number - 1) @(posedge ahb.hclk);
+
+    // readback: RB_READY in its usual time, RB_DATA from the model
+    if (!bist) begin
+      check_readback(filter, tap, where);
+      // The time runs to the end of the RB_DATA read, so the idle edges, the write and the last two
+      // reads (edge_number + 8 hclk periods) come on top of the figure.
+      if ($realtime - released > RB_READY_NS + (edge_number + 8) * 20.0)
+        fail($sformatf("%s: RB_DATA read %0.0f ns after the release", where, $realtime - released));
+      reg_read(A_RB_SEL, data);
+      if (data != {16'd0, 8'(tap), 5'd0, 3'(filter)}) fail($sformatf("%s: RB_SEL reads 0x%08h", where, data));
+    end
+
+    // BIST: granted, then done with a passing result
+    if (bist) begin
+      bus_access(A_BIST_CTRL, 1, 32'h1, 3'd2, unused, error);
+      if (error) fail($sformatf("%s got ERROR", where));
+      if (!error) begin
+        bist_requested = 1;
+        bist_request_cycle = cycle;
+        reg_read(A_STATUS, data);
+        if (!data[ST_BIST_BUSY] || data[ST_BIST_DONE]) fail($sformatf("%s: STATUS 0x%08h after the start", where, data));
+        wait_bist_done(BIST_CYCLES_MAX / frame_spacing + 4);
+        check_bist_result(where);
+      end
+    end
+
+    configure(CTRL_ALL, MU_C_WORK, MU_S_WORK, MU_B_WORK, MU_P_WORK, 4'd2);
+    run_frames(3);
+  endtask
+
   task test_resets();
     bit [31:0] data;
     bit error;
@@ -1904,6 +1957,20 @@ package wf_bench_pkg;
       expect_overrun = 0;
       configure(CTRL_ALL, MU_C_WORK, MU_S_WORK, MU_B_WORK, MU_P_WORK, 4'd2);
       run_frames(3);
+    end
+
+    // RB_SEL and BIST_CTRL writes on the first and second hclk edge after a bus reset
+    for (int round = 0; round < 2; round++) begin
+      int length;
+      length = (round == 0) ? BUS_RESET_MIN : BUS_RESET_LONG;
+      for (int edge_number = 1; edge_number <= 2; edge_number++) begin
+        wait_until(last_start + 40 + 90 * edge_number);
+        write_after_bus_reset(length, 0, edge_number, (edge_number == 1) ? RB_W1 : RB_B, 60 + 40 * round + edge_number);
+      end
+      for (int edge_number = 1; edge_number <= 2; edge_number++) begin
+        wait_until(last_start + 60 + 70 * edge_number);
+        write_after_bus_reset(length, 1, edge_number, 0, 0);
+      end
     end
 
     // both together, at 1 us and at the minimum lengths
