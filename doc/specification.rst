@@ -432,31 +432,66 @@ aid needs.
 The prefilter, with 16 taps and a gain of 1, gets a normalized step of
 ``mu_P / 16``, which is 2^-4 at the largest ``MU_P``. A fast prefilter keeps
 changing the whitening under the canceller and slows it down, so we keep
-``mu_P`` at 2^-3 or less (a prefilter step of 2^-7 or less) wherever the
-canceller must converge at its full rate.
+``mu_P`` at 2^-3 or less (a prefilter step of 2^-7 or less). Even at that
+setting an adapting prefilter can hold the canceller well past its bound
+(see below), so the prefilter is held wherever the canceller must converge
+at its full rate.
 
 The error that drives an update comes from coefficients two updates older
 (``c(q-1)`` is formed with ``b`` as it was in period q-2), and delayed LMS
 stays stable only well below a normalized step of 2. The largest step of 1
 needs a tap of 0.871 or more, and every tap under 0.375 gets 0.5 or less.
 
-For white ``u`` and a fixed feedback path, NLMS with normalized step ``m``
+For white ``uw`` and a fixed feedback path, NLMS with normalized step ``m``
 reduces the misalignment ``||b - h||^2 / ||h||^2`` by about
 ``m (2 - m) / 128`` a period. At the largest ``MU_B`` and the starting gain
 (``m`` = 2^-3) a 20 dB fall therefore takes at most about::
 
     n_20 = ln(100) * 128 / (0.125 * 1.875) = 2,515 periods (52 ms)
 
-This holds with ``u`` at -20 dBFS or louder and ``mu_P`` at 2^-3 or less.
-Below that the 16-bit ``me`` loses the small terms before ``fdelta`` scales
-them, and the power floor adds to it. In the reference model on the bench's
-path the 20 dB fall took 1,230 periods at -13.5 dBFS and 1,834 at -20 dBFS,
-and reached only -19.3 dB at -22 dBFS and -6.4 dB at -30 dBFS within the
-bound.
+This holds with the prefilter held at zero taps (``ADAPT_P`` at 0 since a
+reset or clear), which makes ``uw`` equal to ``u``, and with a forward input
+white frame by frame at -20 dBFS or louder. Because ``u`` is the mean of
+eight frames, it then lies 9 dB lower, at -29 dBFS or louder. At lower
+levels the 16-bit ``me`` loses the small terms before ``fdelta`` scales them,
+and the power floor adds to it. In the reference model on the bench's path,
+with such a forward input, the 20 dB fall took 1,230 periods at -13.5 dBFS
+and 1,834 at -20 dBFS, and reached only -19.3 dB at -22 dBFS and -6.4 dB at
+-30 dBFS within the bound.
 Taps that grow get a larger gain and converge faster, so a real path gets
 there sooner, and the canceller follows a path change near the ear within
 tens of milliseconds. ``test=canceller`` checks the bound on a fixed 128-tap
-path with white input at -13.5 dBFS (uniform, peak 12,000).
+path with the prefilter held at zero taps and a white forward input at
+-13.5 dBFS (uniform, peak 12,000, a new sample every frame).
+
+An adapting prefilter gives no such bound. It whitens ``c``, which is the
+remaining error ``h - b`` applied to ``u``, so ``uw`` takes on the inverse
+of that error's spectrum. The canceller is then excited least where its
+error is largest, and the last few decibels come slowly. The table was made
+by ``scripts/canceller_paths.sh 150 1`` on the reference model. Its paths
+have 128 random taps (Gaussian, decaying as exp(-k/24), norm 0.5), ``u`` is
+white at -13.5 dBFS with each sample held for its period, and the settings
+are ``MU_B`` = 0x0FFFF and ``MU_P`` = 0x28000 (2^-3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Prefilter
+     - 20 dB within 2,515 periods
+     - Slowest 20 dB fall
+     - Misalignment of the slowest path at 2,515 periods
+   * - held at zero taps
+     - 150 of 150 paths
+     - 1,843 periods
+     - -26.9 dB
+   * - adapting
+     - 136 of 150 paths
+     - 16,251 periods (339 ms)
+     - -15.6 dB
+
+The slow tail has no clear limit. Among a further 50 paths
+(``scripts/canceller_paths.sh 50 2``) one took 46,948 periods, about 1 s.
 
 Delayed-LMS pairings
 --------------------
