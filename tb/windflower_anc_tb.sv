@@ -1891,6 +1891,87 @@ package wf_bench_pkg;
     run_frames(3);
   endtask
 
+  // Bus reset at its minimum length, then two reads back to back whose address phases are on the
+  // first and second hclk edge after ahb.hresetn rises.
+  task reads_after_bus_reset(bit [11:0] first_addr, bit [11:0] second_addr, output bit [31:0] first_data, output bit [31:0] second_data);
+    bus_reset(BUS_RESET_MIN);
+    master.queue.delete();
+    master.queue.push_back(make_transfer(first_addr, 0, 0, 3'd2));
+    master.queue.push_back(make_transfer(second_addr, 0, 0, 3'd2));
+    master.run();
+    check_stray_rdata("reads on the first two hclk edges after ahb.hresetn");
+    foreach (master.queue[i])
+      if (master.queue[i].error || master.queue[i].protocol_error) fail($sformatf("read 0x%03h at hclk edge %0d after ahb.hresetn got ERROR", master.queue[i].addr, i + 1));
+    first_data = master.queue[0].rdata;
+    second_data = master.queue[1].rdata;
+    strobes.ev_double = 0;
+    strobes.ev_missing = 0;
+    expect_overrun = 0;
+  endtask
+
+  function void check_status_bits(string where, bit [31:0] status, bit [3:0] expected);
+    if (status[4:0] != {1'b0, expected})
+      fail($sformatf("%s: STATUS 0x%08h, expected CLEAR_DONE %0d BIST_BUSY %0d BIST_DONE %0d BIST_FAIL %0d RB_READY 0",
+                     where, status, expected[0], expected[1], expected[2], expected[3]));
+  endfunction
+
+  // CLEAR_DONE and BIST_BUSY follow the core across a bus reset, and BIST_DONE, BIST_FAIL and the
+  // flags are taken again on the first hclk edge after it, so reads on that edge already show them.
+  task status_after_bus_reset();
+    bit [31:0] status;
+    bit [31:0] result;
+    bit [31:0] first;
+    bit [31:0] second;
+    bit [31:0] result_before;
+    bit [3:0] expected;
+    string where;
+
+    // no BIST since the last clear
+    wait_outputs();
+    wait_until(last_start + 40);
+    reg_read(A_STATUS, status);
+    if (status[3:0] != 4'b0001) fail($sformatf("STATUS 0x%08h before a bus reset with no BIST since the clear", status));
+    reads_after_bus_reset(A_STATUS, A_BIST_RESULT, first, second);
+    check_status_bits("hclk edge 1 after ahb.hresetn with no BIST since the clear", first, 4'b0001);
+    if (second != 0) fail($sformatf("BIST_RESULT 0x%08h at hclk edge 2 after ahb.hresetn with no BIST since the clear", second));
+    configure(CTRL_ALL, MU_C_WORK, MU_S_WORK, MU_B_WORK, MU_P_WORK, 4'd2);
+    run_frames(3);
+
+    // bus reset while BIST runs
+    bist_from_register();
+    run_frames(4);
+    wait_until(last_start + 30);
+    reg_read(A_STATUS, status);
+    if (status[3:0] != 4'b0010) fail($sformatf("STATUS 0x%08h before a bus reset during BIST", status));
+    reads_after_bus_reset(A_STATUS, A_STATUS, first, second);
+    check_status_bits("hclk edge 1 after ahb.hresetn during BIST", first, 4'b0010);
+    check_status_bits("hclk edge 2 after ahb.hresetn during BIST", second, 4'b0010);
+    configure(CTRL_ALL, MU_C_WORK, MU_S_WORK, MU_B_WORK, MU_P_WORK, 4'd2);
+    wait_bist_done(BIST_CYCLES_MAX / frame_spacing + 4);
+    check_bist_result("BIST run across a bus reset");
+    run_frames(3);
+
+    // bus reset after the run has ended, STATUS first and then BIST_RESULT first
+    for (int order = 0; order < 2; order++) begin
+      wait_until(last_start + 30 + 100 * order);
+      expected = {core.test_bist_fail, 1'b1, 1'b0, 1'b1};
+      reg_read(A_STATUS, status);
+      if (status[3:0] != expected) fail($sformatf("STATUS 0x%08h before a bus reset after BIST", status));
+      reg_read(A_BIST_RESULT, result_before);
+      if (!result_before[16]) fail($sformatf("BIST_RESULT 0x%08h before a bus reset after BIST", result_before));
+      if (order == 0) reads_after_bus_reset(A_STATUS, A_BIST_RESULT, status, result);
+      else reads_after_bus_reset(A_BIST_RESULT, A_STATUS, result, status);
+      where = $sformatf("hclk edge %0d after ahb.hresetn with BIST ended", order + 1);
+      check_status_bits(where, status, expected);
+      where = $sformatf("hclk edge %0d after ahb.hresetn with BIST ended", 2 - order);
+      if (result != result_before) fail($sformatf("%s: BIST_RESULT 0x%08h, expected 0x%08h", where, result, result_before));
+      configure(CTRL_ALL, MU_C_WORK, MU_S_WORK, MU_B_WORK, MU_P_WORK, 4'd2);
+      run_frames(3);
+    end
+    wait_outputs();
+    check_coefficients("bus resets around BIST", 0);
+  endtask
+
   task test_resets();
     bit [31:0] data;
     bit error;
@@ -1958,6 +2039,9 @@ package wf_bench_pkg;
       configure(CTRL_ALL, MU_C_WORK, MU_S_WORK, MU_B_WORK, MU_P_WORK, 4'd2);
       run_frames(3);
     end
+
+    // STATUS and BIST_RESULT on the first two hclk edges after a bus reset
+    status_after_bus_reset();
 
     // RB_SEL and BIST_CTRL writes on the first and second hclk edge after a bus reset
     for (int round = 0; round < 2; round++) begin
