@@ -116,12 +116,13 @@ if {$functional} {
     # Crossings between hclk and clk_core
     # A path between the two clocks may end only at a synchroniser's first stage, at a word that a
     # synchronised request or the synchronised BIST done level loads, or at a scan data pin, which
-    # test_se deselects here. hresetn's own synchroniser is bounded below.
+    # test_se deselects here. The D pins of hresetn's own synchroniser are bounded below, and its SCD
+    # pins are scan ends like any other.
     proc crossing_ends {clock} {
         set ends {}
         foreach pin [all_registers -clock $clock -data_pins] {
             set name [get_full_name $pin]
-            if {[string match u_hreset_core_sync* $name]} {
+            if {[string match u_hreset_core_sync*/D $name]} {
                 continue
             }
             foreach pattern {
