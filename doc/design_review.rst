@@ -783,6 +783,31 @@ architecture is reviewed the same way and added here.
      - None. The reset ends the run and clears the result, and the window
        is one of the free outcomes at a reset edge.
      - Argued, not simulated.
+   * - 66
+     - serious
+     - The mend of row 63 reset each bridge's flops by the receiving
+       domain's reset. A bus reset then cleared
+       ``u_cdc_bus.u_core_reset_bus_sync``, so the bus side took the
+       running core as in reset until the second ``hclk`` edge after
+       ``hresetn`` rose, and writes to ``RB_SEL`` and ``BIST_CTRL`` on the
+       first two edges got ERROR. ``u_cdc_bus.u_status_sync``, cleared the
+       same way, read ``CLEAR_DONE``, ``BIST_BUSY`` and ``BIST_DONE`` as 0
+       on those edges.
+     - The bridges' flops and the status synchronizer have no reset and
+       follow the other domain alone. Both clocks run during a reset, so
+       they are known two edges after power-up.
+     - ``test=resets``: writes and ``STATUS`` and ``BIST_RESULT`` reads on
+       the first and second edge after a bus reset (18 errors before the
+       mend, run record clean-10).
+   * - 67
+     - moderate
+     - The constraints' crossing ends left out every pin of
+       ``u_hreset_core_sync``, its scan data pins too. Where scan stitching
+       put an ``hclk`` register ahead of its first stage, that scan path
+       got a synchronous check between the asynchronous clocks.
+     - Only the D pins are left out, and they keep their own bound. The
+       scan data pins are crossing ends like every other.
+     - The flow's repair after the tree (-1.023 ns, run record clean-10).
 
 The review also worked through these items and found them sound. The frame
 budget was 252 of 260 cycles and the latency about 144 of 160 cycles, and the
