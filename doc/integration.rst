@@ -780,9 +780,9 @@ release 1.3's hand-off will give each spare's use.
 On metal-2 the worst setup slack at the slow corner is +0.229 ns in func and
 bist, against +0.233 ns on release 1.2, and the worst hold slack +0.074 ns at
 the fast corner. ``clk_core`` has 2.776 ns of insertion and 0.435 ns of skew at
-the slow corner. The release build of release 1.3 has not run, so its
-hand-off views have not been collected, and the notes give release 1.2's
-views until then.
+the slow corner. The release build of release 1.3 (run release13-1) signs
+off, but its hand-off views have not been collected, so the notes give
+release 1.2's views.
 
 Hand-off folder
 ---------------

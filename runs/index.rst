@@ -370,3 +370,30 @@ has run.
      - 0 (router; sign-off DRC)
      - 1,115,023
      - :doc:`metal-1`
+   * - mends-1, the RTL's four mends with their tests and checks (RTL and the placed database only)
+     - bench, crossing checks and sign-off's ``crossings`` on the narrowed entries
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`mends-1`
+   * - release13-1 (19:16 to 00:27), ``make signoff`` on 84c49a0 at eight threads from a clean checkout into an empty build folder; the release build of release 1.3
+     - release 1.2's rebuild: SIGNOFF PASS; the change: 31 checks pass, ``record`` as pending; ``make checks`` and ``make release13-checks`` pass; then the change's recorded run SIGNOFF PASS
+     - +0.197 (shift output, the change's sign-off)
+     - 0.000
+     - +0.074 (fast, shift and capture)
+     - 0
+     - 0 (sign-off DRC)
+     - 1,115,023
+     - README, Release 1.3
+   * - clean-9 (19:40 to 00:02), ``make signoff`` on 69cbcef at eight threads from a clean checkout into an empty build folder
+     - sign-off: SIGNOFF PASS (recorded in its own checkout only); ``make checks`` passes; superseded by clean-10, since 69cbcef lacks the bus-reset mend
+     - +0.288 (func and bist); +0.228 (shift output)
+     - 0.000
+     - +0.086 (fast, shift and capture)
+     - 0
+     - 0 (router, every ECO stage; sign-off DRC)
+     - 1,115,125
+     - :doc:`clean-10`
