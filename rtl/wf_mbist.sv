@@ -12,7 +12,6 @@ module wf_mbist #(
   input  logic                 reg_bist_start,
   output logic                 bist_req,
   input  logic                 bist_go,
-  output logic                 bist_busy,
   output logic                 bist_done,
   output logic [14:0]          bist_fail_vec,
   output logic                 test_bist_done,
@@ -226,7 +225,6 @@ module wf_mbist #(
 
   // results
   logic [MACROS-1:0] fail_q;
-  logic              busy_q;
   logic              done_q;
   logic              done_level_q;
   logic              fail_level_q;
@@ -234,7 +232,6 @@ module wf_mbist #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fail_q <= '0;
-      busy_q <= 1'b0;
       done_q <= 1'b0;
       done_level_q <= 1'b0;
       fail_level_q <= 1'b0;
@@ -242,18 +239,15 @@ module wf_mbist #(
       fail_q <= bist_fail;
       done_q <= (state_q == FINISH);
       if ((state_q == IDLE) && bist_go) begin
-        busy_q <= 1'b1;
         done_level_q <= 1'b0;
         fail_level_q <= 1'b0;
       end else if (state_q == FINISH) begin
-        busy_q <= 1'b0;
         done_level_q <= 1'b1;
         fail_level_q <= |fail_q;
       end
     end
   end
 
-  assign bist_busy = busy_q;
   assign bist_done = done_q;
   assign bist_fail_vec = 15'(fail_q);
   assign test_bist_done = done_level_q;

@@ -103,6 +103,7 @@ module wf_sequencer
   input  logic                  bist_req,
   input  logic                  bist_done,
   output logic                  bist_go,
+  output logic                  bist_busy,
   output logic                  st_clear_done
 );
 
@@ -170,6 +171,9 @@ module wf_sequencer
   logic            bist_pending;
   logic            bist_grant_q;
   logic            bist_withdrawn;
+  logic            bist_pending_d;
+  logic            bist_running_d;
+  logic            bist_busy_q;
   logic            state_clear;
 
   assign state_clear = bist_done;
@@ -849,6 +853,30 @@ module wf_sequencer
   assign bist_go = bist_grant_q & ~frame_start;
   assign bist_active = bist_running & ~bist_withdrawn;
 
+  always_comb begin
+    bist_pending_d = bist_pending;
+    bist_running_d = bist_running;
+    if ((bist_req && !bist_active) || bist_withdrawn) begin
+      bist_pending_d = 1'b1;
+    end
+    if (bist_withdrawn) begin
+      bist_running_d = 1'b0;
+    end
+    if (idle && !rb_pending && bist_pending) begin
+      bist_pending_d = 1'b0;
+      bist_running_d = 1'b1;
+    end
+    if (bist_done) begin
+      bist_running_d = 1'b0;
+    end
+  end
+
+  // BIST_BUSY level for the bus side
+  // One flop, 1 from the cycle after a request is taken until the cycle after the run has ended, and held
+  // through the grant and a withdrawal, so the crossing sees no gap and a bus reset does not hide a
+  // request that waits here.
+  assign bist_busy = bist_busy_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rb_pending <= 1'b0;
@@ -859,9 +887,13 @@ module wf_sequencer
       bist_pending <= 1'b0;
       bist_running <= 1'b0;
       bist_grant_q <= 1'b0;
+      bist_busy_q <= 1'b0;
     end else begin
       rb_done <= 1'b0;
       bist_grant_q <= 1'b0;
+      bist_pending <= bist_pending_d;
+      bist_running <= bist_running_d;
+      bist_busy_q <= bist_pending_d | bist_running_d;
       if (rb_req) begin
         rb_pending <= 1'b1;
       end
@@ -877,19 +909,8 @@ module wf_sequencer
           rb_data <= lane_coef_rd_data[32 * int'(rb_lane_q) +: 32];
         end
       end
-      if ((bist_req && !bist_active) || bist_withdrawn) begin
-        bist_pending <= 1'b1;
-      end
-      if (bist_withdrawn) begin
-        bist_running <= 1'b0;
-      end
       if (idle && !rb_pending && bist_pending) begin
-        bist_pending <= 1'b0;
-        bist_running <= 1'b1;
         bist_grant_q <= 1'b1;
-      end
-      if (bist_done) begin
-        bist_running <= 1'b0;
       end
     end
   end

@@ -418,7 +418,6 @@ module windflower_anc #(
     .reg_bist_start  (reg_bist_start),
     .bist_req        (bist_req),
     .bist_go         (bist_go),
-    .bist_busy       (bist_busy),
     .bist_done       (bist_done),
     .bist_fail_vec   (bist_fail_vec),
     .test_bist_done  (test_bist_done),
@@ -593,6 +592,7 @@ module windflower_anc #(
     .bist_req          (bist_req),
     .bist_done         (bist_done),
     .bist_go           (bist_go),
+    .bist_busy         (bist_busy),
     .st_clear_done     (st_clear_done)
   );
 

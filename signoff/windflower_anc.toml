@@ -119,10 +119,10 @@ reason = "toggle request and acknowledge of each handshake and event crossing, o
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_sequencer.clear_done_q", "u_mbist.busy_q", "u_mbist.done_level_q"]
+from = ["u_sequencer.clear_done_q", "u_sequencer.bist_busy_q", "u_mbist.done_level_q"]
 to = ["u_cdc_bus.u_status_sync.sync_meta_q"]
 modes = ["func", "bist"]
-reason = "CLEAR_DONE and the BIST busy and done levels; the BIST result is taken only as done rises, and done is masked while busy is seen, so no read pairs values from different runs"
+reason = "CLEAR_DONE, the BIST busy level (requested or running) and the done level; the BIST result is taken only as done rises, and done is masked while busy is seen, so no read pairs values from different runs"
 
 [[crossing]]
 scheme = "qualified"

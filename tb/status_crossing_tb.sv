@@ -106,9 +106,11 @@ module status_crossing_tb;
     forever #(HCLK_PERIOD / 2) hclk = ~hclk;
   end
 
-  // BIST results as wf_mbist holds them
-  // Every level and flag changes on one clk_core edge. The flags change on the finishing edge here,
-  // later than wf_mbist can change them, to cover the worst case.
+  // BIST levels as wf_sequencer and wf_mbist hold them
+  // Done, fail and the flags change on one clk_core edge. The flags change on the finishing edge here,
+  // later than wf_mbist can change them, to cover the worst case. Busy rises with the start here, where
+  // the sequencer raises it at the request, cycles earlier, and it falls on the edge after the finishing
+  // edge, as the sequencer takes the end of the run from wf_mbist's done pulse.
   logic        busy_q;
   logic        done_q;
   logic        fail_q;
@@ -130,7 +132,7 @@ module status_crossing_tb;
       fail_q <= 1'b0;
       flags_q <= '0;
     end else if (run_finish) begin
-      busy_q <= 1'b0;
+      busy_q <= busy_q & ~done_q;
       done_q <= 1'b1;
       fail_q <= run_fails;
       flags_q <= run_fails ? FAIL_FLAGS : '0;
