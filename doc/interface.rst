@@ -568,8 +568,14 @@ accept both.
    * - ``hresetn`` during an AHB transfer
      - The transfer is abandoned and a write in its data phase is not done.
        A readback in flight is dropped, and ``RB_READY`` and ``RB_DATA``
-       read 0 afterwards. A BIST run continues. A setting written less than
-       64 ``clk_core`` cycles before ``hresetn`` falls may never take effect.
+       read 0 afterwards. A BIST run continues, and so does a start that
+       waits for its grant, with ``BIST_BUSY`` at 1 from the first edge
+       after the release. A ``START`` written less than 100 ns before
+       ``hresetn`` falls may be dropped or carried out. If it is carried
+       out, reads can show ``BIST_BUSY`` 0 and the last run's result until
+       the core's busy level has crossed, about 170 ns after the write. A
+       setting written less than 64 ``clk_core`` cycles before ``hresetn``
+       falls may never take effect.
    * - ``rst_core_n`` during a frame or a transfer between the clocks
      - The frame is abandoned without a speaker sample. A readback or BIST
        request in flight is dropped, so ``RB_READY`` stays 0 until

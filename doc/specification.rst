@@ -1009,6 +1009,13 @@ the first idle cycle after its busy window. From ``bist_go`` until the first wri
 bank enable stays low, and each frame in that time is a bypass frame. A
 request while BIST is running is ignored.
 
+The sequencer holds ``bist_busy_q`` at 1 from the cycle after it takes a
+request until the cycle after ``bist_done``, through the grant and any
+withdrawal. This one flop is the busy level that the bus side synchronizes
+for ``BIST_BUSY``, so a start that waits for its grant also reads as busy
+after a bus reset, when the bus side's own record of the ``START`` write is
+gone.
+
 The macro datasheet forbids any access one cycle before and after a change of
 ``BIST_EN``. The controller therefore keeps ``MEN`` and ``BIST_MEN`` of both
 ports low for at least one cycle on either side of each ``BIST_EN`` edge.

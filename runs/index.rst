@@ -397,3 +397,12 @@ has run.
      - 0 (router, every ECO stage; sign-off DRC)
      - 1,115,125
      - :doc:`clean-10`
+   * - clean-10 (03:45 to 08:26), ``make signoff`` on 31f41f0 at eight threads, synthesis, floorplan and global placement kept from a stopped start on c34ca1d
+     - sign-off: SIGNOFF PASS (recorded in its own checkout only); ``make checks`` passes; superseded by clean-11, since 31f41f0 lacks the busy level of a waiting ``START``
+     - +0.070 (func and bist); +0.078 (shift)
+     - 0.000
+     - +0.080 (fast, capture)
+     - 0
+     - 0 (router, every ECO stage; sign-off DRC)
+     - 1,112,686
+     - :doc:`clean-10`
