@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 DESIGN := windflower_anc
 CONFIG := signoff/$(DESIGN).toml
-THREADS ?= 8
+THREADS ?= 12
 export THREADS
 
 .PHONY: all ci bench early check-floorplan signoff clean

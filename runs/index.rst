@@ -387,7 +387,7 @@ has run.
      - 0
      - 0 (sign-off DRC)
      - 1,115,023
-     - README, Release 1.3
+     - :doc:`release13-1`
    * - clean-9 (19:40 to 00:02), ``make signoff`` on 69cbcef at eight threads from a clean checkout into an empty build folder
      - sign-off: SIGNOFF PASS (recorded in its own checkout only); ``make checks`` passes; superseded by clean-10, since 69cbcef lacks the bus-reset mend
      - +0.288 (func and bist); +0.228 (shift output)
