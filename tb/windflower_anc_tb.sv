@@ -1261,10 +1261,15 @@ package wf_bench_pkg;
     core_reset_release();
   endtask
 
+  realtime bus_fall_time = 0;
+  realtime bus_release_time = 0;
+  longint bus_release_cycle = 0;
+
   task bus_reset(int length);
     @(posedge ahb.hclk);
     #1;
     ahb.hresetn = 0;
+    bus_fall_time = $realtime;
     repeat (length) begin
       @(negedge ahb.hclk);
       if (!ahb.hreadyout || ahb.hresp) fail("HREADYOUT low or HRESP high during ahb.hresetn");
@@ -1272,6 +1277,8 @@ package wf_bench_pkg;
     end
     #1;
     ahb.hresetn = 1;
+    bus_release_time = $realtime;
+    bus_release_cycle = cycle;
     shadow = reset_config();
     push_version(cycle);
   endtask
@@ -1891,10 +1898,10 @@ package wf_bench_pkg;
     run_frames(3);
   endtask
 
-  // Bus reset at its minimum length, then two reads back to back whose address phases are on the
+  // Bus reset of `length` hclk periods, then two reads back to back whose address phases are on the
   // first and second hclk edge after ahb.hresetn rises.
-  task reads_after_bus_reset(bit [11:0] first_addr, bit [11:0] second_addr, output bit [31:0] first_data, output bit [31:0] second_data);
-    bus_reset(BUS_RESET_MIN);
+  task reads_after_bus_reset(int length, bit [11:0] first_addr, bit [11:0] second_addr, output bit [31:0] first_data, output bit [31:0] second_data);
+    bus_reset(length);
     master.queue.delete();
     master.queue.push_back(make_transfer(first_addr, 0, 0, 3'd2));
     master.queue.push_back(make_transfer(second_addr, 0, 0, 3'd2));
@@ -1931,7 +1938,7 @@ package wf_bench_pkg;
     wait_until(last_start + 40);
     reg_read(A_STATUS, status);
     if (status[3:0] != 4'b0001) fail($sformatf("STATUS 0x%08h before a bus reset with no BIST since the clear", status));
-    reads_after_bus_reset(A_STATUS, A_BIST_RESULT, first, second);
+    reads_after_bus_reset(BUS_RESET_MIN, A_STATUS, A_BIST_RESULT, first, second);
     check_status_bits("hclk edge 1 after ahb.hresetn with no BIST since the clear", first, 4'b0001);
     if (second != 0) fail($sformatf("BIST_RESULT 0x%08h at hclk edge 2 after ahb.hresetn with no BIST since the clear", second));
     configure(CTRL_ALL, MU_C_WORK, MU_S_WORK, MU_B_WORK, MU_P_WORK, 4'd2);
@@ -1943,7 +1950,7 @@ package wf_bench_pkg;
     wait_until(last_start + 30);
     reg_read(A_STATUS, status);
     if (status[3:0] != 4'b0010) fail($sformatf("STATUS 0x%08h before a bus reset during BIST", status));
-    reads_after_bus_reset(A_STATUS, A_STATUS, first, second);
+    reads_after_bus_reset(BUS_RESET_MIN, A_STATUS, A_STATUS, first, second);
     check_status_bits("hclk edge 1 after ahb.hresetn during BIST", first, 4'b0010);
     check_status_bits("hclk edge 2 after ahb.hresetn during BIST", second, 4'b0010);
     configure(CTRL_ALL, MU_C_WORK, MU_S_WORK, MU_B_WORK, MU_P_WORK, 4'd2);
@@ -1959,8 +1966,8 @@ package wf_bench_pkg;
       if (status[3:0] != expected) fail($sformatf("STATUS 0x%08h before a bus reset after BIST", status));
       reg_read(A_BIST_RESULT, result_before);
       if (!result_before[16]) fail($sformatf("BIST_RESULT 0x%08h before a bus reset after BIST", result_before));
-      if (order == 0) reads_after_bus_reset(A_STATUS, A_BIST_RESULT, status, result);
-      else reads_after_bus_reset(A_BIST_RESULT, A_STATUS, result, status);
+      if (order == 0) reads_after_bus_reset(BUS_RESET_MIN, A_STATUS, A_BIST_RESULT, status, result);
+      else reads_after_bus_reset(BUS_RESET_MIN, A_BIST_RESULT, A_STATUS, result, status);
       where = $sformatf("hclk edge %0d after ahb.hresetn with BIST ended", order + 1);
       check_status_bits(where, status, expected);
       where = $sformatf("hclk edge %0d after ahb.hresetn with BIST ended", 2 - order);
@@ -1970,6 +1977,130 @@ package wf_bench_pkg;
     end
     wait_outputs();
     check_coefficients("bus resets around BIST", 0);
+  endtask
+
+  // A START write waits in the core for the end of a frame's busy window, so a bus reset can come
+  // between the write and the grant. BIST_BUSY and the hidden result must then come back from the
+  // core on the first hclk edge after the release, not from the run before.
+  // 300 ns, so that even a reset from 450 ns after the write ends well before the grant
+  localparam int BUS_RESET_MID = 15;
+
+  longint grant_cycle = -1;
+
+  // core.test_bist_done falls in the cycle after the grant
+  task watch_grant(int count_before, longint limit);
+    while (core.test_bist_done && bist_done_count == count_before && cycle < limit) @(negedge core.clk_core);
+    grant_cycle = core.test_bist_done ? -1 : cycle - 1;
+  endtask
+
+  // Until core.test_bist_done rises, every read must show the run as requested or running. Each
+  // register is reported once, with its first wrong read and the number of wrong reads.
+  task poll_bist_run(string where, int count_before, longint limit);
+    bit [31:0] status;
+    bit [31:0] result;
+    int polls;
+    int wrong_status;
+    int wrong_result;
+    string first_status;
+    string first_result;
+
+    polls = 0;
+    wrong_status = 0;
+    wrong_result = 0;
+    while (bist_done_count == count_before && cycle < limit) begin
+      reg_read(A_STATUS, status);
+      if (bist_done_count == count_before && status[4:1] != 4'b0001) begin
+        if (wrong_status == 0) first_status = $sformatf("0x%08h at %0.0f ns", status, $realtime - 10.0 - bus_release_time);
+        wrong_status++;
+      end
+      reg_read(A_BIST_RESULT, result);
+      if (bist_done_count == count_before && result != 0) begin
+        if (wrong_result == 0) first_result = $sformatf("0x%08h at %0.0f ns", result, $realtime - 10.0 - bus_release_time);
+        wrong_result++;
+      end
+      polls++;
+    end
+    if (wrong_status > 0)
+      fail($sformatf("%s: STATUS %s after the release, expected BIST_BUSY 1 with BIST_DONE, BIST_FAIL and RB_READY 0 until the run ends (%0d of %0d polls wrong)",
+                     where, first_status, wrong_status, polls));
+    if (wrong_result > 0)
+      fail($sformatf("%s: BIST_RESULT %s after the release, expected 0 until the run ends (%0d of %0d polls wrong)",
+                     where, first_result, wrong_result, polls));
+  endtask
+
+  // START written in the cycle after a mic frame starts, then ahb.hresetn for `length` hclk periods
+  // from `delay_ns` after the write's data phase, or after the grant when `after_grant` is set.
+  task bist_start_across_bus_reset(int length, int delay_ns, bit result_first, bit after_grant);
+    bit [31:0] status;
+    bit [31:0] result;
+    realtime mark;
+    longint start;
+    longint limit;
+    int count_before;
+    string where;
+
+    if (after_grant) where = "the grant";
+    else where = "the START write";
+    where = $sformatf("%0d ns ahb.hresetn %0d ns after %s", length * 20, delay_ns, where);
+
+    // the last run ended and passed
+    reg_read(A_STATUS, status);
+    reg_read(A_BIST_RESULT, result);
+    if (status[3:1] != 3'b010 || result != 32'h0001_0000)
+      fail($sformatf("bench: %s: STATUS 0x%08h and BIST_RESULT 0x%08h before the start, expected the last run passed", where, status, result));
+
+    // mic frame, then START
+    frames_to_mic = 2;
+    while (!cand[primary()].mic_allowed() || strobes.mic_pending) run_frame();
+    frames_to_mic = 0;
+    run_frame();
+    start = last_start;
+    count_before = bist_done_count;
+    limit = cycle + BIST_CYCLES_MAX + 2 * WINDOW_LIMIT;
+    reg_write_bist();
+    // the master returns half a period after the data phase ends
+    mark = $realtime - 10.0;
+    bist_requested = 1;
+    bist_request_cycle = cycle;
+    reg_read(A_STATUS, status);
+    if (status[3:1] != 3'b001) fail($sformatf("%s: STATUS 0x%08h after the START write", where, status));
+
+    // bus reset, then reads on the first two hclk edges after it
+    grant_cycle = -1;
+    if (after_grant) begin
+      watch_grant(count_before, limit);
+      mark = $realtime;
+    end
+    if ($realtime < mark + delay_ns - 1.0) #(mark + delay_ns - 1.0 - $realtime);
+    if (result_first) reads_after_bus_reset(length, A_BIST_RESULT, A_STATUS, result, status);
+    else reads_after_bus_reset(length, A_STATUS, A_BIST_RESULT, status, result);
+    $display("%s: frame start at cycle %0d, mark at %0.1f ns, ahb.hresetn low from %0.1f to %0.1f ns, reads at cycle %0d",
+             where, start, mark, bus_fall_time, bus_release_time, cycle);
+    if (bus_fall_time - mark < delay_ns || bus_fall_time - mark > delay_ns + 20.0)
+      fail($sformatf("bench: %s: ahb.hresetn fell %0.1f ns after the mark", where, bus_fall_time - mark));
+    if (!after_grant && !core.test_bist_done)
+      fail($sformatf("bench: %s: the grant came before the reads after the release", where));
+    if (after_grant && (grant_cycle < 0 || bist_done_count != count_before))
+      fail($sformatf("bench: %s: the run was not running across the bus reset", where));
+    if (status[4:1] != 4'b0001)
+      fail($sformatf("%s: STATUS 0x%08h at hclk edge %0d after the release, expected BIST_BUSY 1 with BIST_DONE, BIST_FAIL and RB_READY 0",
+                     where, status, result_first ? 2 : 1));
+    if (result != 0)
+      fail($sformatf("%s: BIST_RESULT 0x%08h at hclk edge %0d after the release, expected 0 until the run ends",
+                     where, result, result_first ? 1 : 2));
+
+    // poll to the end of the run
+    fork
+      wait_bist_done(BIST_CYCLES_MAX / frame_spacing + 4);
+      poll_bist_run(where, count_before, limit);
+      if (!after_grant) watch_grant(count_before, limit);
+    join
+    if (grant_cycle < 0) fail($sformatf("%s: core.test_bist_done did not fall", where));
+    else if (!after_grant) $display("%s: grant %0d cycles after the frame start and %0d after the release", where, grant_cycle - start, grant_cycle - bus_release_cycle);
+    check_bist_result(where);
+    configure(CTRL_ALL, MU_C_WORK, MU_S_WORK, MU_B_WORK, MU_P_WORK, 4'd2);
+    wait_until(bist_done_cycle + CLEAR_SURE_DONE);
+    run_frames(3);
   endtask
 
   task test_resets();
@@ -2042,6 +2173,13 @@ package wf_bench_pkg;
 
     // STATUS and BIST_RESULT on the first two hclk edges after a bus reset
     status_after_bus_reset();
+
+    // bus reset while a START waits for the grant, and just after the grant
+    bist_start_across_bus_reset(BUS_RESET_MIN, 150, 1, 0);
+    bist_start_across_bus_reset(BUS_RESET_MIN, 430, 0, 0);
+    bist_start_across_bus_reset(BUS_RESET_MID, 150, 0, 0);
+    bist_start_across_bus_reset(BUS_RESET_MID, 430, 1, 0);
+    bist_start_across_bus_reset(BUS_RESET_MID, 150, 1, 1);
 
     // RB_SEL and BIST_CTRL writes on the first and second hclk edge after a bus reset
     for (int round = 0; round < 2; round++) begin
