@@ -808,6 +808,21 @@ architecture is reviewed the same way and added here.
      - Only the D pins are left out, and they keep their own bound. The
        scan data pins are crossing ends like every other.
      - The flow's repair after the tree (-1.023 ns, run record clean-10).
+   * - 68
+     - serious
+     - ``BIST_BUSY`` came from ``wf_mbist``'s busy flop, which rises only at
+       the grant. Until then only ``bist_start_pending_q`` on the bus side
+       knew of a ``START``, and ``hresetn`` cleared it. A bus reset while
+       the request waited for the end of a frame's busy window made
+       ``STATUS`` read ``BIST_BUSY`` 0 and ``BIST_DONE`` 1 with the last
+       run's result, about 136 core cycles before the run started and
+       cleared the memories.
+     - The sequencer holds ``bist_busy_q`` from the request until the cycle
+       after the run ends, through the grant and any withdrawal, and that
+       one flop is the busy level that crosses to ``hclk``.
+     - ``test=resets``: a bus reset 150 and 430 ns after a ``START`` that
+       waits for its grant (12 errors before the mend, run record
+       clean-11); ``make check-status-crossing``.
 
 The review also worked through these items and found them sound. The frame
 budget was 252 of 260 cycles and the latency about 144 of 160 cycles, and the
