@@ -46,4 +46,80 @@ leaves free (dropped or carried out, with the old result readable until the busy
 crossed); resets at every ``hclk`` edge between the write and the grant; a 1 us bus reset that
 overlaps the grant; P frames and frames without a B slice; a readback waiting ahead of the
 ``START``; a pin start with a bus reset; ``CLEAR_DONE`` in the new reads. The new case ran on
-the RTL, and on the netlists only as part of the recorded sign-off's ``gatesim``.
+the RTL, and on the synthesised and final netlists in the recorded sign-off's ``gatesim``.
+
+Layout and sign-off
+-------------------
+
+clean-11 was one ``make signoff THREADS=12`` from a clean checkout of e15a9a7 into an empty build
+folder, from 15:23 to 19:39. Before its sign-off run began, the checkout moved to 6bc6064, which
+adds the bench case above and changes no flow input, so the recorded sign-off ran the new case
+too. Placement repaired to 0.000 ns and the repair after the tree closed every mode at 0.000 ns.
+Global routing ended with no overflow at -0.420 ns (clean-10: -1.441 ns), detailed routing with
+no marker after two antenna rounds, and the three ECO rounds and the sizing stage left the flow's
+timing at 0.000 ns setup and hold with no router marker::
+
+    SIGNOFF PASS windflower_anc: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+The run wrote the ``windflower_anc`` rows of ``runs/signoff.csv``. ``signoff run
+signoff/windflower_anc.toml --release`` into its own folder then passed 31 checks, ``record``
+among them (18 of 18 items). ``make checks`` passed: four-state, scan shift (16 chains, 5 lockup
+latches), scan capture on all four lanes, clocks, hold share 2.79%, TopMetal2, shift IR and
+spares. Sign-off's ``crossings`` passed 14 of 14 items with the entry that names
+``u_sequencer.bist_busy_q``.
+
+The path from ``frame_start`` through ``bist_go`` meets timing (``scripts/path_report.tcl``, func
+mode, on sign-off's database and extraction):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup, worst path through ``bist_go``
+     - Hold
+   * - slow
+     - +0.984 ns (``u_sequencer.busy_q`` to ``u_mbist.fail_level_q``)
+     - +1.264 ns (``u_sequencer.bist_grant_q`` to ``u_mbist.bist_clr_q``)
+   * - fast
+     - +4.907 ns
+     - +0.416 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - clean-10 (31f41f0)
+     - clean-11 (e15a9a7)
+   * - Setup, slow, func and bist
+     - +0.070 ns
+     - +0.351 ns
+   * - Setup, slow, shift
+     - +0.078 ns
+     - +0.257 ns
+   * - Hold, fast, worst mode
+     - +0.080 ns
+     - +0.076 ns
+   * - Cells from synthesis
+     - 58,864
+     - 58,797
+   * - Scan flops
+     - 6,787
+     - 6,782
+   * - Standard-cell area
+     - 1,112,686 um2
+     - 1,109,794 um2
+   * - ``clk_core`` skew, slow, every sink
+     - 0.346 ns
+     - 0.521 ns
+   * - Power, func workload
+     - 97.21 mW
+     - 95.95 mW
+   * - Flow to GDS
+     - 3 h 40 min after global placement, eight threads
+     - 2 h 56 min, twelve threads
+
+The mend itself swaps one flop for another. Synthesis of the new RTL also dropped the five top
+bits of ``u_sequencer.step_product`` that clean-10 kept, which accounts for the other scan flops;
+sign-off's ``equiv`` passed on the netlist. The clock skew rose by 0.175 ns, within the 0.6 ns
+limit, and its cause has not been traced. Not checked: a hand-off, since clean-11 is not a
+release.

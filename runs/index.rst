@@ -406,3 +406,12 @@ has run.
      - 0 (router, every ECO stage; sign-off DRC)
      - 1,112,686
      - :doc:`clean-10`
+   * - clean-11 (15:23 to 19:39), ``make signoff`` on e15a9a7 at twelve threads from a clean checkout into an empty build folder, sign-off and checks on 6bc6064
+     - sign-off: SIGNOFF PASS, recorded; ``--release`` SIGNOFF PASS; ``make checks`` passes
+     - +0.351 (func and bist); +0.257 (shift output)
+     - 0.000
+     - +0.076 (fast, func, shift and capture)
+     - 0
+     - 0 (router, every ECO stage; sign-off DRC)
+     - 1,109,794
+     - :doc:`clean-11`

@@ -2,19 +2,19 @@ name,figure,value
 windflower_anc,bench_canceller_periods_20db,1260
 windflower_anc,bench_frame_cycles,254
 windflower_anc,bench_latency_cycles,145
-windflower_anc,cell_area_um2,1.11502e+06
+windflower_anc,cell_area_um2,1.10979e+06
 windflower_anc,core_area_um2,3.19363e+06
 windflower_anc,die_area_um2,3.29306e+06
-windflower_anc,excepted_endpoints,16032
+windflower_anc,excepted_endpoints,15944
 windflower_anc,exceptions,18
-windflower_anc,hold_slack_ns,0.07431
+windflower_anc,hold_slack_ns,0.076041
 windflower_anc,max_delays_ns,63.284
 windflower_anc,period_ns,7.142
-windflower_anc,power_mw,97.0792
-windflower_anc,setup_slack_ns,0.188857
-windflower_anc,synth_cells,58783
-windflower_anc,timed_endpoints,69765
-windflower_anc,wire_length_um,3.80147e+06
+windflower_anc,power_mw,95.9472
+windflower_anc,setup_slack_ns,0.256792
+windflower_anc,synth_cells,58797
+windflower_anc,timed_endpoints,69616
+windflower_anc,wire_length_um,3.7991e+06
 windflower_anc-release13,bench_canceller_periods_20db,1260
 windflower_anc-release13,bench_frame_cycles,254
 windflower_anc-release13,bench_latency_cycles,145
