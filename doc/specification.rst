@@ -1286,7 +1286,8 @@ chains are balanced within 5%,
 so the longest is at most 5% longer than the shortest. In run place-7 the
 6,716 scan flops make 16 chains of 419 or 420 flops, and one load takes
 420 x 40 ns = 16.8 us at 25 MHz. Release 1.2 (run clean-8) has 6,795 scan
-flops in chains of 424 or 425.
+flops in chains of 424 or 425, and the mended RTL of run clean-11 has 6,782
+in chains of 423 or 424.
 
 Release 1.3 puts two spare flops on chains by metal (section Metal-only
 change). ``spare_g08_dff_1`` holds ``u_sample_in.ready_err_missing`` and sits

@@ -15,57 +15,57 @@ in 16 chains over six staggered shift groups and memory BIST over all twelve mac
 
 ![routed design](runs/final.png)
 
-The routed design of the release build clean-8: the four macro rows (reference, coefficient and
-filtered bank of each lane) flush with the east edge, the two logic bands between them with
-their Metal5 traffic, and the west column with the sequencer, sample path, bus slave and BIST.
+The routed design of clean-11: the four macro rows (reference, coefficient and filtered bank of
+each lane) flush with the east edge, the two logic bands between them with their Metal5
+traffic, and the west column with the sequencer, sample path, bus slave and BIST.
 
 ## Status
 
 The RTL of this commit is release 1.2's with release 1.3's rule in it (specification, section
-Reused error sample) and four faults mended (run record mends-1): reserved readback codes 5 to 7,
-a BIST grant in a frame start cycle, the BIST result crossing against `BIST_DONE`, and the resets
-that crossed between the clocks without a clock edge. Its layout, the clean build clean-9 of
-commit 69cbcef, is running and is **not signed off** yet, so the figures below are still release
-1.2's from clean-8 (commit 9d3ab0d) unless another run is named. The bench, mutants, coverage,
-planted faults, both crossing checks of the RTL and the flow through global placement pass on
-this RTL (CI trial on 73307fc).
+Reused error sample) and six faults mended: reserved readback codes 5 to 7, a BIST grant in a
+frame start cycle, the BIST result crossing against `BIST_DONE` and the resets that crossed
+between the clocks without a clock edge (run record mends-1), a bus reset that made the running
+core look reset (run record clean-10), and a `START` waiting for its grant that a bus reset hid
+from `STATUS` (run record clean-11).
 
-Release 1.2 (clean-8, commit 9d3ab0d) is **signed off** by the installed `signoff` command (see
-Release 1.2). Release 1.3, a metal-only change on release 1.2's layout built by the scripts in
-`eco/` at commit 84c49a0, is built but not released: its release build (one `make signoff` on
-84c49a0 from a clean checkout) is running, and until it records, its `record` check fails
-(signoff/pending). Release 1.2 needed two fixes to the ECO stages, both found on the way to it:
-the first round's merged nets kept stale guides (83b6293; clean-5 had stopped there on 28
-shorts), and a net that the router had run along a macro halo on Metal1 kept its antenna
-violation through three rounds of diodes (9d3ab0d; run record clean-7).
+Its layout is the clean build clean-11, one `make signoff` from a clean checkout, and it is
+**signed off** by the installed `signoff` command: the recorded sign-off run ends SIGNOFF PASS
+(the `windflower_anc` rows of `runs/signoff.csv`), `--release` into its own folder ends SIGNOFF
+PASS, and `make checks` passes. Its flow ran on commit e15a9a7, and its sign-off run and checks
+on 6bc6064, which adds the bench case of clean-11, documents and the default of twelve threads
+at which the flow ran, and changes no flow input. Later commits change documents and run
+records only. The figures below are clean-11's unless another
+run is named. This commit is not a release. Release 1.2 (clean-8, commit 9d3ab0d) is the last
+release with a hand-off, and release 1.3 (commit 84c49a0) is signed off without one.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at slow, 1.08 V, 125 C, 5% OCV | WNS >= 0, four modes, three corners; +0.050 ns in func and bist (release 1.1's bar) | met: func and bist +0.233 ns at slow (`u_mbist.bist_bg_q[0]` to lane 2's coefficient-bank `bist_bg_q[0]`), +1.718 typical, +2.449 fast; shift +0.189 (output to `ahb_hrdata[15]`), +3.154, +4.807; capture +15.189, +17.420, +17.962 | clean-8 |
-| Hold and removal | >= 0 | met: func +0.242, +0.170, +0.088 ns (slow, typical, fast); bist +0.239, +0.148, +0.081; shift and capture +0.239, +0.148, +0.074 | clean-8 |
-| Cells | about 31,000 (estimate; locked ceiling 62,000) | 58,783 from synthesis (sign-off's count), 55,181 logic cells after the floorplan, 12 macros; 73,943 placed cells with the tree, repair, ECO cells and the 1,480 spares | clean-8 |
+| Setup at slow, 1.08 V, 125 C, 5% OCV | WNS >= 0, four modes, three corners; +0.050 ns in func and bist (release 1.1's bar) | met: func and bist +0.351 ns at slow (recovery, `gen_group_reset[4].u_reset_pipe.sync_q` to a sequencer reset pin; worst setup +0.378, `u_mbist.done_q` to `u_sequencer.u_sum[8]`), +1.988 typical, +2.601 fast; shift +0.257 (output, `u_ahb_slave.addr_q[6]` to `ahb_hrdata[18]`), +3.237, +4.861; capture +15.257, +17.516, +17.984 | clean-11 |
+| Path from `frame_start` through `bist_go` | meets timing | setup +0.984 ns at slow (`u_sequencer.busy_q` to `u_mbist.fail_level_q`), +4.907 fast; hold +1.264 slow, +0.416 fast | clean-11, `scripts/path_report.tcl` on sign-off's database and extraction |
+| Hold and removal | >= 0 | met: func +0.261, +0.158, +0.076 ns (slow, typical, fast); bist +0.247, +0.157, +0.084; shift and capture +0.247, +0.157, +0.076 | clean-11 |
+| Cells | about 31,000 (estimate; locked ceiling 62,000) | 58,797 from synthesis (sign-off's count), 55,171 logic cells after the floorplan, 12 macros; 73,760 placed cells with the tree, repair, ECO cells and the 1,480 spares | clean-11 |
 | Lane count | 4 or 5 | 4 (5 would be about 61,000 cells) | place-1 |
-| Outline, 3:2 at 53% | die and core 3:2, 53% | die 2,222.40 x 1,481.76 um (3,293,063 um2), core 2,188.80 x 1,459.08 um; 53.6% at global placement on this synthesis without the spares (spares 2.46% of the placement's cell area); 61.38% with the tree, repair, ECO cells and spares at sign-off | clean-8; CI trial on 7074f95 for the placement figure |
-| Spare cells | about 1% to 2% of the standard-cell area, no site over about 150 um from a group | 1,480 cells in 74 groups of 20, 21,885 um2, 1.96% of 1,115,023 um2; largest distance to a group 137.2 um off the channel rows (250.8 um on the 20 um channel rows between the middle macro rows); spare flops G0 26, G1 18, G2 18, G3 18, G4 30, G5 38 | clean-8, `make check-spares` |
-| Frame work | <= 260 of 364 cycles | 254 (frame after a mic frame) | clean-8 (bench) |
-| Speaker latency | <= 160 cycles | 145 | clean-8 (bench) |
-| Canceller convergence | 20 dB within 2,515 periods (specification, section Step sizes) | 1,260 periods | clean-8 (bench) |
-| Scan chains | 16, within 5% | 16 chains of 424 or 425 flops (6,795 scan flops); the 148 spare flops are on no chain | clean-8 |
-| Shift groups | >= 4, none over 25% | 6 groups of 975, 968, 968, 968, 1,447 and 1,469 flops; largest 21.6% (G5) | clean-8 |
-| Scan shift with staggered clocks | every chain | 16 of 16 chains pass, 5 lockup latches | clean-8, `make check-scan` |
-| Scan capture through the SRAM bypass | every macro input net | met on all four lanes: 182 of 200, 179 of 195, 179 of 194 and 181 of 197 forced pin nets observed; the other 18, 16, 15 and 16 are BIST data branches behind fan-out buffers, left to BIST | clean-8, `make check-capture` |
-| Hold buffers | < 8% of cell area | 3.10% (2,108 cells, 34,423 um2) | clean-8, `make check-hold` |
-| Core clock insertion | <= 3.0 ns | met: 2.780 ns at the latest sink at the slow corner (capacitance times 1.12), func and bist; 1.764 typical, 1.205 fast (times 0.88); sign-off's mean arrival 2.585 ns (`clk_core`) and 2.673 ns (`hclk`) | clean-8, `make check-clocks` at corner RC |
-| Clock skew | <= 0.6 ns, every sink, every mode, each shift group | met: 0.430 ns at the slow corner over every sink (func, bist), 0.276 typical, 0.195 fast; shift groups at slow G0 0.228, G1 0.203, G2 0.240, G3 0.272, G4 0.214, G5 0.250 ns (fast 0.102 to 0.132, typical 0.140 to 0.175) | clean-8, `make check-clocks` at corner RC |
-| Clock slew | sign-off's clock slew limit (150 ps at typical) | met: 95.8 ps at the worst clock pin; sign-off's clock skew figure 0.441 ns, port skew 0.189 ns | clean-8 |
-| Static IR drop, func | <= 1.6% at the measured power (2% at 1.25 x) | VDD 8.35 mV (0.70%), VSS 5.48 mV (0.46%) at 97.08 mW by sign-off | clean-8 |
-| Static IR drop, shift | <= 2% at 1.25 x power | VDD 3.78 mV (0.32%), VSS 2.79 mV (0.23%) at 1.25 x 44.10 mW | clean-8, `make check-ir` |
-| TopMetal2 spacing | 5 um beside wide lines | pass, 32 wide TopMetal2 shapes, no pair closer than 5 um over 50 um | clean-8, `make check-tm2` |
-| BIST on the final netlist | passes | gate-level bench, all runs on the synthesised and final netlists, pass | clean-8 (`gatesim`) |
-| Routing | no overflow, no DRC | global route 0 overflow; 0 router markers after detailed routing and every ECO stage; sign-off DRC 0 (1,874 s; macros as the kit's black boxes, density not checked), LVS, antennas and routing pass | clean-8 |
-| Electrical | slew, capacitance, fanout within the Liberty limits | met in every mode and corner | clean-8 |
-| Coverage | 90% of lines and branches | 98.8% of lines, 96.9% of branches | clean-8 |
-| Mutants | 85% of 30, 70% of 20 in control logic | 29 of 30, 20 of 20 | clean-8 |
+| Outline, 3:2 at 53% | die and core 3:2, 53% | die 2,222.40 x 1,481.76 um (3,293,063 um2), core 2,188.80 x 1,459.08 um; 53% within a point at global placement without the spares (`scripts/check_floorplan.py`); 61.22% with the tree, repair, ECO cells and spares at sign-off | clean-11 |
+| Spare cells | about 1% to 2% of the standard-cell area, no site over about 150 um from a group | 1,480 cells in 74 groups of 20, 21,885 um2, 1.97% of 1,109,794 um2; largest distance to a group 137.2 um off the channel rows (250.8 um on the 20 um channel rows between the middle macro rows); spare flops G0 26, G1 18, G2 18, G3 20, G4 30, G5 36 | clean-11, `make check-spares` |
+| Frame work | <= 260 of 364 cycles | 254 (frame after a mic frame) | clean-11 (bench) |
+| Speaker latency | <= 160 cycles | 145 | clean-11 (bench) |
+| Canceller convergence | 20 dB within 2,515 periods with the prefilter held (specification, section Step sizes) | 1,260 periods | clean-11 (bench) |
+| Scan chains | 16, within 5% | 16 chains of 423 or 424 flops (6,782 scan flops); the 148 spare flops are on no chain | clean-11 |
+| Shift groups | >= 4, none over 25% | 6 groups of 975, 968, 968, 968, 1,449 and 1,454 flops; largest 21.4% (G5) | clean-11 |
+| Scan shift with staggered clocks | every chain | 16 of 16 chains pass, 5 lockup latches | clean-11, `make check-scan` |
+| Scan capture through the SRAM bypass | every macro input net | met on all four lanes: 181 of 201, 175 of 192, 173 of 192 and 181 of 197 forced pin nets observed; the other 20, 17, 19 and 16 are BIST data branches behind fan-out buffers, left to BIST | clean-11, `make check-capture` |
+| Hold buffers | < 8% of cell area | 2.79% (1,893 cells, 30,912 um2) | clean-11, `make check-hold` |
+| Core clock insertion | <= 3.0 ns | met: 2.821 ns at the latest sink at the slow corner (capacitance times 1.12), func and bist; 1.833 typical, 1.284 fast (times 0.88); sign-off's mean arrival 2.511 ns (`clk_core`) and 2.682 ns (`hclk`) | clean-11, `make check-clocks` at corner RC |
+| Clock skew | <= 0.6 ns, every sink, every mode, each shift group | met: 0.521 ns at the slow corner over every sink (func, bist), 0.372 typical, 0.296 fast; shift groups at slow G0 0.217, G1 0.204, G2 0.240, G3 0.306, G4 0.429, G5 0.275 ns (fast 0.114 to 0.260, typical 0.146 to 0.327) | clean-11, `make check-clocks` at corner RC |
+| Clock slew | sign-off's clock slew limit (150 ps at typical) | met: 104.0 ps at the worst clock pin; sign-off's clock skew figure 0.524 ns, port skew 0.261 ns | clean-11 |
+| Static IR drop, func | <= 1.6% at the measured power (2% at 1.25 x) | VDD 7.11 mV (0.59%), VSS 5.49 mV (0.46%) at 95.95 mW by sign-off | clean-11 |
+| Static IR drop, shift | <= 2% at 1.25 x power | VDD 3.54 mV (0.30%), VSS 2.82 mV (0.24%) at 1.25 x 44.18 mW | clean-11, `make check-ir` |
+| TopMetal2 spacing | 5 um beside wide lines | pass, 32 wide TopMetal2 shapes, no pair closer than 5 um over 50 um | clean-11, `make check-tm2` |
+| BIST on the final netlist | passes | gate-level bench, all runs on the synthesised and final netlists, pass (24 of 24) | clean-11 (`gatesim`) |
+| Routing | no overflow, no DRC | global route 0 overflow; 0 router markers after detailed routing and every ECO stage; sign-off DRC 0 (2,413 s; macros as the kit's black boxes, density not checked), LVS, antennas and routing pass | clean-11 |
+| Electrical | slew, capacitance, fanout within the Liberty limits | met in every mode and corner | clean-11 |
+| Coverage | 90% of lines and branches | 98.8% of lines, 97.0% of branches | clean-11 |
+| Mutants | 85% of 30, 70% of 20 in control logic | 29 of 30, 20 of 20 | clean-11 |
 
 ## Tests
 
@@ -79,15 +79,15 @@ the flow through global placement with its checks (`make ci-place`: constraints 
 nothing, unconstrained endpoints, illegal macros, unconnected supplies), the early
 constraint check `signoff run ... --early` on the placed database, and
 `scripts/check_floorplan.py`, which holds the placed design to the floorplan and scan
-targets, the 3:2 ratio of die and core among them. It took 12 minutes on 73307fc (a trial of
-`.ci/run` from a clean clone with an empty HOME).
+targets, the 3:2 ratio of die and core among them. It took 12 minutes on 4d54500 (a trial of
+`.ci/run` from a clean clone with an empty HOME, with `THREADS=4` beside a layout run).
 
 The two crossing checks cover what sign-off's crossing check leaves to the project:
 
 | Check | Target | What it does |
 |---|---|---|
 | reset domains | `check-reset-domains` | elaborates the RTL with Yosys (`test_mode` at 0) and fails where a register samples, on its own clock, a register that a reset outside its own set can clear without a clock edge |
-| BIST status crossing | `check-status-crossing` | timed Icarus simulation of `wf_cdc_bus` and `wf_regs` that sweeps the phase of the core edge and the delays of the BIST done, fail and busy wires over one core period, and fails on any `STATUS` or `BIST_RESULT` read that shows `BIST_DONE` without its run's result or together with `BIST_BUSY` |
+| BIST status crossing | `check-status-crossing` | timed Icarus simulation of `wf_cdc_bus` and `wf_regs` that sweeps the phase of the core edge and the delays of the BIST done, fail and busy wires over one core period, with busy falling a core cycle after done as the sequencer drives it, and fails on any `STATUS` or `BIST_RESULT` read that shows `BIST_DONE` without its run's result or together with `BIST_BUSY` |
 
 Both failed on the RTL before the mends of run record mends-1 (15 register pairs, and 12,180 of
 48,778 timed runs) and pass on the present RTL. `CROSSING_DESIGN=<design.json>` points them at
@@ -115,7 +115,10 @@ frame start in every cycle of a coefficient readback, `test=errhold` checks the 
 after a set without its error strobe (specification, section Reused error sample),
 `test=rbreserved` reads the reserved readback codes 5 to 7 against code 4, and `test=bistgrant`
 puts a BIST pin edge five cycles before a frame start and checks that frame and the grant after
-its busy window. The runs take about 100 s in all, over the 40 s that sign-off suggests, because
+its busy window. `test=resets` applies each reset at 1 us and at its minimum length, writes
+`RB_SEL` and `BIST_CTRL` and reads `STATUS` and `BIST_RESULT` on the first two `hclk` edges after
+a bus reset, and pulls `hresetn` low while a `START` waits for its grant and while BIST runs,
+polling `STATUS` and `BIST_RESULT` until the run ends. The runs take about 100 s in all, over the 40 s that sign-off suggests, because
 the canceller's convergence run alone takes about 49 s. `test=impulse` puts the control-filter
 sum just above and then just below a rounding boundary for 12 frames each, so that a lane sum off
 by 8 or more moves the speaker sample. The one surviving mutant (lane 2's reset stage released
@@ -140,7 +143,7 @@ installs the Debian packages it uses.
 | `tb/` | the reference model and the self-checking testbench |
 | `constraints/` | SDC by mode (func, shift, capture, bist) |
 | `flow/` | the Tcl flow library and the block's stage scripts, driven by make |
-| `scripts/` | the project's own checks (scan shift and capture, four-state reset, clocks, hold share, TopMetal2 spacing, IR drop, floorplan) and the hand-off scripts |
+| `scripts/` | the project's own checks (scan shift and capture, four-state reset, clocks, hold share, TopMetal2 spacing, IR drop, floorplan, reset domains), the hand-off scripts, a report of the worst paths through one net on a sign-off run (`path_report.tcl`) and the canceller's convergence study over random feedback paths (`canceller_paths.sh`, specification, section Step sizes) |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes and review table |
 | `runs/` | run table, run records, the sign-off record `signoff.csv` and the layout pictures |
@@ -152,11 +155,11 @@ installs the Debian packages it uses.
 does it all. Every stage keeps a hash of its inputs and is redone only when their content
 changes. The routed database goes through ECO rounds (`ECO_MODES`, by default functional,
 functional and capture) and a sizing stage before the final stage; `ECO_MODES=` (empty) skips
-both. At eight threads clean-8 took 4 minutes to placement, 10 for the clock tree, 25 for the
-two global-route sessions, 41 for detailed routing, 37 for the three ECO rounds, 17 for the
-sizing stage and 3 for the final stage, GDS, views and mode constraints (2 hours 15 minutes
-to the GDS), then 36 minutes for the sign-off run, most of it DRC (1,874 s), and 18 minutes for
-the project's checks: 3 hours 10 minutes in all, beside other runs at six threads.
+both. At twelve threads clean-11 took 4 minutes to placement, 12 for the clock tree, 37 for
+the two global-route sessions, 41 for detailed routing, 49 for the three ECO rounds, 27 for the
+sizing stage and 5 for the final stage, GDS, views and mode constraints (2 hours 56 minutes to
+the GDS), then 45 minutes for the sign-off run, most of it DRC (2,413 s), and 37 minutes for the
+project's checks: 4 hours 16 minutes in all, with a CI trial and a `--release` run beside it.
 
 ## Hand-off
 
@@ -206,9 +209,9 @@ after one diode; metal-3 repeated it exactly (same DEF). The change's sign-off r
 checks: frozen (0 changes to base layers, pins, pin order, outline, TopVia1, TopMetal1, TopVia2
 and TopMetal2; 0 cells added, removed, resized or moved; 180 nets rerouted, against a bound of
 224), equiv and rtl against the patched RTL and its synthesis with no new entry, bench and gatesim
-with `test=errhold`, mutants, coverage and the planted faults, timing, DRC, LVS, antennas, IR. It
-fails `record`, which has no row for release 1.3 until the release build runs with `--record`
-(signoff/pending). `make release13-checks` passes on the changed layout.
+with `test=errhold`, mutants, coverage and the planted faults, timing, DRC, LVS, antennas, IR, and
+failed only `record`, since release 1.3 had no row yet. `make release13-checks` passes on the
+changed layout.
 
 | Target | Release 1.3 change (metal-2) | Release 1.2 (clean-8) |
 |---|---|---|
@@ -225,12 +228,14 @@ fails `record`, which has no row for release 1.3 until the release build runs wi
 | IR, shift at 1.25 x | VDD 3.76 mV, VSS 2.78 mV at 1.25 x 43.89 mW | 3.78, 2.79 mV |
 | Spares left | 1,471 (and2 71, mux2 73, nor2 73, inv_2 147, flops 146, diodes 147) | 1,480 |
 
-Not done yet: the release build, which is one `make signoff` on the release commit from a clean
-checkout into an empty build folder at the default eight threads, with `--record` for both
-configurations, `make checks` on both layouts, `--release` on both and `make handoff` from the
-changed layout. On this machine the rebuild of release 1.2 alone took 3 hours 13 minutes of flow
-stages, and the change with its sign-off about 1 hour 40 minutes more, so it must start at the
-beginning of a working session. Release 1.3 is not signed off until then.
+The release build, release13-1 (run record release13-1), was one `make signoff` on 84c49a0 from
+a clean checkout into an empty build folder at eight threads. Release 1.2's rebuild ended SIGNOFF
+PASS, and `make checks` and `make release13-checks` passed. The change's recorded sign-off run
+ended SIGNOFF PASS (the `windflower_anc-release13` rows of `runs/signoff.csv`), and `--release`
+into its own folder ended SIGNOFF PASS with 32 checks, `record` among them. Its figures equal
+metal-2's: setup +0.197 ns (shift output), hold +0.074 ns, 97.07 mW, 58,775 cells from the
+patched synthesis. Release 1.3 is signed off. Its hand-off (`make handoff` from the changed
+layout) has not been collected.
 
 ## Release 1.2
 
@@ -304,14 +309,33 @@ SIGNOFF OPEN and its `--release` run SIGNOFF FAIL on setup slack.
 - The spares cost the tree 0.13 ns of insertion (2.780 ns at slow against clean-4's 2.653 ns)
   and 0.04 ns of skew (0.430 against 0.392 ns), within the limits, and 2.2 mW of clock power
   (41.3 against 39.1 mW); hold cells rose from 2.80% to 3.10% of the cell area.
-- Power on the workload is 97.08 mW (clean-4: 93.94 mW), of which the clock network takes
-  41.3 mW and the registers 31.9 mW; not worked on in this release.
+- Power on the workload is 95.95 mW on clean-11 (clean-4: 93.94 mW), of which the clock network
+  takes 40.2 mW and the registers 31.9 mW; not worked on.
+- The core clock's skew over every sink is 0.521 ns at the slow corner on clean-11, against
+  0.346 ns on clean-10 and a limit of 0.6 ns, and shift group G4's is 0.429 ns; the cause of the
+  rise has not been traced.
 - Global route's final session swings by more than a nanosecond between runs whose inputs differ
   little (-0.194, -1.059, -1.007 and -1.962 ns), while the extraction after routing read clean-5
   0.06 ns better than clean-4. The readback multiplexers across the middle macro rows are the
   worst paths there.
-- Release 1.3 is not released: its release build has not run, so its `record` check fails
-  (signoff/pending) and its hand-off is not collected. Its figures are run metal-2's.
+- Release 1.3's hand-off (`make handoff` from the changed layout at 84c49a0) is not collected.
+- Clean-11 is not a release and has no hand-off. Its sign-off and checks ran on 6bc6064 with the
+  flow of e15a9a7; the two commits differ in the bench and documents only.
+- A `START` written less than 100 ns before `hresetn` falls may be dropped or carried out, and if
+  carried out, reads can show `BIST_BUSY` 0 and the last run's result until the busy level has
+  crossed, about 170 ns after the write (interface, `hresetn` during an AHB transfer). That window
+  is reasoned from the crossing's cycle counts and not simulated.
+- `test=resets` tries the bus reset during a waiting `START` at two times (about 160 and 440 ns
+  after the write) and two lengths (20 and 300 ns), after a mic frame only, with no readback
+  waiting and no pin start; it does not check `CLEAR_DONE` in those reads. The earlier bus-reset
+  reads do not place the release late in an `hclk` period, a BIST done level rising during the
+  bus reset, or a bus reset during the memory clear after BIST.
+- Review row 65 (a core reset in the 40 ns before the bus side takes a BIST result) is argued,
+  not simulated.
+- The canceller's 2,515-period bound holds with the prefilter held. With the prefilter adapting
+  the study `scripts/canceller_paths.sh 150 1` reached 20 dB within 2,515 periods on 136 of 150
+  random feedback paths, the slowest after 16,251 periods, so no bound is given for that case;
+  the study draws Gaussian paths and runs on Verilator only.
 - The metal change's detailed route rerouted 152 nets beside the 28 that the change touched
   (180 in all); only their Metal1 to Metal5 wires changed.
 - The abstract's one TopMetal2 obstruction covers the 32 supply pin straps on that layer; not
