@@ -79,8 +79,8 @@ the flow through global placement with its checks (`make ci-place`: constraints 
 nothing, unconstrained endpoints, illegal macros, unconnected supplies), the early
 constraint check `signoff run ... --early` on the placed database, and
 `scripts/check_floorplan.py`, which holds the placed design to the floorplan and scan
-targets, the 3:2 ratio of die and core among them. It took 12 minutes on 4d54500 (a trial of
-`.ci/run` from a clean clone with an empty HOME, with `THREADS=4` beside a layout run).
+targets, the 3:2 ratio of die and core among them. It took 12 minutes on 84a446e (a trial of
+`.ci/run` from a clean clone with an empty HOME).
 
 The two crossing checks cover what sign-off's crossing check leaves to the project:
 
